@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation,
+limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the fix now in
+the plan and specification, and the test or run that covers it. Testbench runs are named by their plusargs
+(``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1
+     - A first pass of -1.0 in lane 0 and 0.25 elsewhere leaves lane 0 at -2^30, which the old rule called
+       normalized, while the leading-sign count shifts it to -2^31 with the exponent one lower.
+     - serious
+     - A block is normalized when some lane has a leading-sign count of zero. The readout's magnitude logic is W
+       bits wide. The example is worked in the specification.
+     - ``test=formats`` and ``test=vectors``: blocks whose largest lane is -0.5, -1.0 or -2.0, in every format
+   * - O2
+     - An update four cycles behind the previous one of its row read the macro on the edge that commits it.
+     - minor
+     - The read is suppressed when the row matches the write register's row, and the operand comes from the hold
+       register.
+     - assertion in ``acc_sram_1r1w_128x64``; ``test=recurrence`` and ``test=workload``
+   * - O3
+     - A stray pass three cycles after a last pass was added into a row being drained.
+     - minor
+     - The CLOSING state rejects every update from acceptance of the last pass to its commit.
+     - ``test=errors``; the row-state Murphi model
+   * - O4
+     - Tiles of one or two passes cannot reach 64 P/(P+1), because the readout needs four cycles a row.
+     - minor
+     - The recorded bound is 64 min(P/(P+1), P/4).
+     - ``test=workload`` prints the figure with its tile mix
+   * - L1
+     - A last pass accepted in cycle 1 and a cancel in cycle 4 left the row FINISHED with no tile after the cancel
+       freed it, so it never drained and blocked the next tile.
+     - serious
+     - Cancel drops the tile's new updates at once and completes only when its accepted updates have committed
+       and a scheduled drain has been taken. Then the rows are freed and a cancel marker goes to the readout.
+     - ``test=cancel`` (cancel in every cycle of an in-flight update); the row-state Murphi model with delayed
+       commits
+   * - L2
+     - With ``fab_ready`` low and 63 lines buffered, a second drain overwrote the first row's blocks.
+     - serious
+     - A drain needs a credit from the readout that reserves the row's buffer lines, so a row in the drain
+       registers is always taken in four cycles.
+     - ``test=backpressure``: buffer full and ``fab_ready`` low for thousands of cycles, FP8 and BF16, every line
+       checked
+   * - L3
+     - A core reset with a tile armed left the arm bit set, because its clock gate opened only on a register
+       write. Pipeline valid flops could leave power-up at 1.
+     - serious
+     - Valid, state, counter and control flops stay on the free-running clock, and only payload is gated.
+     - four-state Icarus check that no control output is unknown after reset; ``test=reset_core`` with tiles
+       armed
+   * - L4
+     - A fabric reset while the core held the acknowledge made later reads return the previous data, and a core
+       reset with the request high performed an arm twice.
+     - serious
+     - After its own reset each side waits for the other side's synchronized handshake signal to be low before
+       it starts or accepts a transfer. The reset lengths include this round trip.
+     - ``test=reset_ahb``: a reset of each domain in each cycle of an AHB read and write, then an access in the
+       first cycle allowed
+   * - L5
+     - A row was accepted in the first cycle of reset, because ``mxu_row_ready`` had a synchronous reset.
+     - minor
+     - The asserted reset forces ``mxu_row_ready`` and ``fab_valid`` low at once.
+     - ``test=reset_core`` and ``test=reset_both`` check that no transfer happens while reset is asserted
+   * - L6
+     - +1.0 then -1.0 left a zero block at an exponent near -31, so a later 2^-64 was shifted out.
+     - minor
+     - An all-zero block takes the minimum exponent.
+     - ``test=vectors``: the cancellation case
+   * - L7, L8
+     - The same-edge assertion and the throughput bound, as O2 and O4.
+     - minor
+     - As O2 and O4.
+     - As O2 and O4.
+   * - B1
+     - The readout region of 60 by 244 um was only 40% utilized.
+     - serious
+     - The readout is about 44 um wide at the estimated area, with its lanes at mid height.
+     - the floorplan check on the placed readout and its global-route congestion map
+   * - B2
+     - Point feeds on thin M9 at 50 um pitch give 1.7 to 2.7% at the top alone.
+     - serious
+     - The limit is shared as 0.5% in each partition and 2.0% at the top, and the top is fed over bump
+       footprints on the M9 straps.
+     - sign-off IR at every level (first full pass)
+   * - B3
+     - The throughput bound, as O4.
+     - minor
+     - As O4.
+     - As O4.
+   * - B4
+     - Placed counts run 8 to 24% above synthesized ones, and a width of 36 needs ten macros that do not fit the
+       macro row.
+     - minor
+     - The width is chosen by the placed count, and the macro row is re-pitched if the width moves.
+     - the cell-count record in ``runs/``
+   * - R1
+     - The readout granted a credit with one free line, meant for an FP8 row, and the sequencer spent it on a
+       BF16 row, whose second line would overwrite an unsent line.
+     - serious
+     - Every credit needs two free lines. The tag reserves the row's own count.
+     - ``test=backpressure``: one free line when the next row is BF16 after FP8 rows
+   * - R2
+     - A tile read CANCELLED while its lines still waited in the output buffer, so old lines could reach the
+       fabric after software reused the tile.
+     - serious
+     - The readout reports the cancel marker only after every earlier line of the tile has been taken, and the
+       tile reads CANCELLED only then.
+     - ``test=cancel``: cancel with the tile's lines queued and ``fab_ready`` low
+   * - R3
+     - A fabric reset could clear the bridge's request and some address bits one edge before the others, while
+       the core still saw the request, so the core wrote to a mixed address.
+     - serious
+     - The bridge's address, data and direction flops have no reset, and they load only while the fabric side is
+       out of reset and sees the acknowledge low.
+     - ``test=reset_ahb``: a fabric reset in each cycle of an AHB write

@@ -1,0 +1,252 @@
+Kingman-ACC implementation plan
+===============================
+
+Kingman-ACC is the accumulator memory that sits beside one FP8 matrix unit. Every cycle the matrix unit can hand
+it one row of 64 FP32 partial sums for one of 128 accumulator rows. We add the row into the stored row, which is
+kept in block floating point as four blocks of 16 lanes, one block in each of four bank partitions. When a row's
+last pass has been added, the readout partition converts it to BF16, E4M3 or E5M2 and sends it to the fabric in
+512-bit lines. Software arms tiles of rows and reads status over AHB-Lite. The port and register behaviour is
+specified in :doc:`interface`, and this document covers how the block is built and why it is sized as it is.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - top
+     - ``kingman_acc``
+     - 1
+     - 10,000
+     - none of its own
+   * - bank partition
+     - ``acc_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 22,000 each
+     - 8 ``fakeregfile_128x64`` for mantissas, 1 for the exponent word
+   * - readout partition
+     - ``acc_readout``
+     - ``u_readout``
+     - 18,000
+     - 2 ``fakeram7_64x256`` forming the output buffer
+
+The four banks are one hardened layout placed four times, so ``acc_bank`` has no parameter and no bank number.
+Each bank takes the 16 columns 16k to 16k+15 on its ``upd_data`` pins, so nothing inside it depends on k.
+
+Sizes
+-----
+
+The mantissa width ``ACC_WIDTH`` (W) is 32 bits, set in ``acc_pkg``. A bank row holds 16 lanes of W bits, which is
+512 bits, so it fills W/4 = 8 macros of 64 bits, two lanes a macro. The ninth macro holds the 42-bit exponent word
+(10-bit exponent and a two-bit special code per lane). Four banks give 36 register-file macros and the output
+buffer two more, 38 in all. At a width of 28 or 36 the bank would need 7 or 9 mantissa macros, and its macro row
+would be re-pitched. The width is chosen once from the placed cell count, and the record is in ``runs/``.
+
+Throughput is one row a cycle, which is 64 accumulations a cycle or 51.2 G a second at 800 MHz, at any width. A
+row can recur every third cycle. The readout takes a drained row in four cycles (16 lanes a cycle), so it writes a
+line at most every second cycle (two lines a row in BF16, one in FP8), and the single-port output buffer still
+gives at least half its cycles to reads for the fabric.
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which the row is on the ``mxu_`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Work
+   * - 0
+     - top, west column
+     - ``mxu_row_*`` captured in the ingress register
+   * - 1
+     - top sequencer
+     - row state and tile lookup, error checks, drain slot choice; the update, drain and column slices reach
+       each bank's input register
+   * - 2
+     - bank
+     - incoming block: unpack 16 FP32 lanes, specials, largest exponent
+   * - 3
+     - bank
+     - incoming lanes aligned to their own largest exponent; macro read issued
+   * - 4
+     - bank, loop stage 1
+     - stored operand chosen (macro, write register, or hold register); exponent compare; the smaller block
+       shifted right
+   * - 5
+     - bank, loop stage 2
+     - 16 lane adds of W+1 bits; leading-sign count of each lane
+   * - 6
+     - bank, loop stage 3
+     - block-wide smallest count; all lanes renormalized; new exponent and special codes
+   * - 7
+     - bank
+     - the write register drives the macro write port, and the row is committed at the end of the cycle
+
+Edge-to-commit latency is 8 cycles against the architecture's limit of 9. The spare cycle is kept for the final
+design, which adds stochastic rounding to the renormalization.
+
+The three loop stages and the write register form a loop of three cycles. An update three cycles behind the
+previous update of its row takes the stored operand from the write register. One four cycles behind would read
+the macro on the edge that commits the earlier update, so its read is suppressed when its row matches the write
+register's row, and it takes the operand from a hold register that keeps the write data one more cycle. From five
+cycles on the macro holds the committed value. The macro is therefore never read and written at one address on
+one edge, and ``acc_sram_1r1w_128x64`` asserts that. A first pass reads nothing.
+
+A drain reads one row from all four banks in the same slot as an update's read would happen. It may use an idle
+cycle or a first-pass row's slot. If neither comes, the sequencer lowers ``mxu_row_ready`` for one cycle to make
+one. Each bank holds the row in a drain register from cycle 5, and the readout takes bank 0 to bank 3 in cycles 5
+to 8. The next drain cannot land before the end of cycle 8, because drains are four cycles apart, so a drain
+register is never overwritten while full.
+
+The readout grants credit only while at least two output-buffer lines are neither filled nor reserved. A credit
+is spent with the drain's tag, and the tag reserves the row's lines. Because every credit covers two lines, a
+BF16 row never finds only one free line, whatever the format of the rows before it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``core_clk``
+     - 1.25 ns
+     - everything except the AHB-Lite slave
+   * - ``fabric_clk``
+     - 2.0 ns, asynchronous
+     - AHB-Lite slave and the fabric half of the register bridge
+
+Two modes are timed. ``func`` uses the periods above. ``shift`` runs both clock ports at 10 ns with ``scan_en``
+and ``scan_mode`` high. The register bridge is the only data crossing. It is a four-phase handshake whose address,
+data and direction are held stable while the request is high, and whose read data is held while the acknowledge
+is high. Only the request and acknowledge cross, each through ``acc_sync``. We bound the crossing paths with a
+maximum delay of one ``core_clk`` period rather than cutting them, so that the held data always settles before the
+synchronized request can be seen.
+
+Resets are asserted asynchronously and released through ``acc_reset_sync``. Every other flop has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. In ``scan_mode`` the synchronizers are bypassed.
+
+Payload registers are clock-gated through ``acc_clock_gate``, an ICG cell whose test enable is ``scan_en``.
+Valid bits, row states, counters and every flop that a reset must clear stay on the free-running clock, so a
+synchronous reset always takes effect.
+
+Scan uses 24 chains, four in each bank, four in the readout, three for the top's ``core_clk`` flops and one for
+its ``fabric_clk`` flops. The flow replaces the flops with scan flops and stitches chains by placement. No chain
+ends on the first stage of a synchronizer.
+
+Port budgets
+------------
+
+The matrix unit's column adders drive its edge unregistered and it samples ready late, so the ``mxu_`` port keeps
+438 ps of the 1.25 ns cycle (812 ps outside). The row therefore goes straight into flops beside its pins, and
+``mxu_row_ready`` comes straight from a flop. The ``fab_`` port has 625 ps each way and the AHB-Lite port 1.2 ns
+inside each way.
+
+Inside the block, the partitions meet with these budgets, counted from the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch
+     - Arrival at the capturing partition's pin
+     - Reason
+   * - top sequencer to bank input (``upd_``, ``drn_``)
+     - top flop
+     - 700 ps
+     - the lookup in cycle 1 plus up to 250 um of wire to ``u_bank0``
+   * - bank drain register to readout (``blk_``)
+     - bank flop at its east edge
+     - 400 ps out of the bank, 450 ps at the readout
+     - the readout gathers four banks over the stack's full height behind its pins
+   * - readout to bank (``blk_ready``) and to the top (``crd_ready``, ``done_``)
+     - readout flop
+     - 600 ps at the bank, 650 ps out of the readout
+     - long wires to the southern control strip and the northern bank
+   * - sequencer to readout (``tag_``)
+     - top flop
+     - 700 ps
+     - the same as the bank commands
+
+Floorplan
+---------
+
+Data enters on the west and leaves on the east, and the floorplan follows that order. The die is near-square,
+about 240 by 260 um at the estimated areas (0.15 um2 a cell, to be replaced by the first placement).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - ingress column
+     - west edge, about 8 um wide, the bank stack's height
+     - 2,059 ingress flops, each beside its pin, with their own clock spine
+   * - banks
+     - four partitions stacked north (``u_bank0``) to south (``u_bank3``), about 184 by 61 um each, with plain
+       channels of at most 12 um
+     - lanes in column order from west to east; nine macros in a row along the south edge at about 20 um pitch,
+       pins on their west edge facing the lane pair they serve, the exponent macro in the middle; ``upd_`` and
+       ``drn_`` pins west, ``blk_`` pins east
+   * - readout
+     - east of the bank stack, about 44 um wide, full height
+     - ``blk0_`` to ``blk3_`` pins west, each facing its bank; the two buffer macros on its east side with pins
+       facing the logic; the ``fab_`` registers at its east edge; the lanes at mid height
+   * - control strip
+     - south edge under the banks and readout, about 14 um high
+     - the sequencer at the west end beside ``mxu_row_addr``, flags and ready; the register block, AHB bridge and
+       synchronizers at the east end beside the ``ahb_`` pins
+
+``mxu_row_data`` pins run down the west edge in column order, column 0 at the north, on M4 and M6, so each
+bank's 512 bits enter beside it. The ``mxu_`` control bits sit at the south end of the west edge, ``fab_`` and
+``ahb_`` on the east edge (``ahb_`` at the south end), and clock, reset and scan pins on the south edge.
+
+Area. A ``fakeregfile_128x64`` is 8.36 by 33.6 um (281 um2), so a bank's nine macros take 2,528 um2. With 22,000
+cells at 0.15 um2 (3,300 um2) and the bank's 51% utilization in the base, the bank core is about 11,400 um2, or
+184 by 62 um. The final design adds about 8% of logic inside the same outline, which gives 55%. The readout's
+two ``fakeram7_64x256`` are 33.25 by 46.8 um (1,556 um2 each). With 18,000 cells (2,700 um2) at 54% the readout
+core is about 10,800 um2, or 44 by 245 um. These estimates are replaced by the first placement, and the outlines
+are fixed at RTL freeze.
+
+Power and layers
+----------------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the top's power mesh, fed over the
+footprints of the chip's power bumps on the M9 straps, because M9 is thin and a point feed overstates the drop.
+The specification allows 2.5% static IR drop per rail. The drops of the levels add, so we give 0.5% to each
+partition and 2.0% to the top, whose mesh carries every partition's current and all 38 macros. Each macro is
+taken as 1.2 mW at full rate.
+
+Vt and utilization
+------------------
+
+Flops and clock buffers are LVT. SLVT is used only where timing needs it, and at most 32% of the cells of each
+partition and of the top may be SLVT. RVT is allowed anywhere. Utilization is measured inside each partition's
+own core without fill, taps or decap: 51% for the bank in the base, 55% with the final design, and 54% for the
+readout.
+
+Timing margins
+--------------
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must be within 5% of the period (62 ps)
+before routing starts. Each of the bank's three loop stages carries at least 15% of the period (187 ps) of setup
+slack in the base, because the final design adds its rounding there.
+
+Final design
+------------
+
+The final RTL adds stochastic rounding when renormalization shifts a block right. Each lane keeps its own LFSR,
+seeded from ``sr_seed`` when ``sr_seed_load`` pulses, and the dropped bit rounds against it when the tile's
+rounding-mode bit is set. It is applied as a patch in ``eco/`` to a copy of the frozen RTL, and it must close in
+the base outlines and pin locations.
