@@ -1,0 +1,145 @@
+# Kingman-ACC implementation flow: Yosys synthesis and OpenROAD placement of
+# the bank and readout partitions and of the top, one database per stage.
+#
+# Each stage reruns when the content of its inputs changes (scripts,
+# settings, constraints, RTL and the previous stage's database), as recorded
+# in build/<level>/stamps. File dates play no part.
+
+THREADS ?= 8
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+export TMPDIR ?= /tmp
+
+B := build
+PARTITIONS := acc_bank acc_readout
+TOP := kingman_acc
+LEVELS := $(PARTITIONS) $(TOP)
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair 9_detail
+CORNERS := SS TT FF
+PERIOD_PS := 1250
+
+.PHONY: all synth place reports abstracts cell-counts vt-share check-floorplan ci-place clean FORCE
+all: reports cell-counts vt-share check-floorplan
+
+# RTL files: from the design descriptions once they exist, otherwise the
+# development stand-ins under build/flow_dev (never committed)
+DEV_RTL := $(B)/flow_dev/rtl
+DEV_FILES_acc_bank := $(addprefix $(DEV_RTL)/,acc_pkg.sv acc_clock_gate.sv acc_sram_1r1w_128x64.sv acc_bank.sv)
+DEV_FILES_acc_readout := $(addprefix $(DEV_RTL)/,acc_pkg.sv acc_clock_gate.sv acc_sram_1rw_64x256.sv acc_readout.sv)
+DEV_FILES_kingman_acc := $(addprefix $(DEV_RTL)/,acc_pkg.sv acc_clock_gate.sv acc_sync.sv acc_reset_sync.sv \
+  acc_sram_1r1w_128x64.sv acc_sram_1rw_64x256.sv acc_bank.sv acc_readout.sv kingman_acc.sv)
+DESIGN_JSON_acc_bank := designs/acc_bank.json
+DESIGN_JSON_acc_readout := designs/acc_readout.json
+DESIGN_JSON_kingman_acc := design.json
+rtl_files = $(if $(wildcard $(DESIGN_JSON_$(1))),$(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON_$(1))),$(DEV_FILES_$(1)))
+BLACK_BOXES_kingman_acc := $(PARTITIONS)
+
+# Committed inputs of every layout stage of a level
+FLOW_COMMON := flow/open.tcl flow/platform.tcl flow/settings/stack.tcl
+level_inputs = $(FLOW_COMMON) flow/settings/$(1).tcl $(wildcard constraints/$(1).*.sdc)
+
+# Built inputs from other levels
+EXTRA_acc_readout_1_floorplan := $(B)/acc_bank/outline.tcl
+EXTRA_acc_readout_3_pins := $(B)/acc_bank/pins.txt
+TOP_VIEWS := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p).lef $(foreach c,$(CORNERS),$(B)/$(p)/$(p)_$(c).lib))
+$(foreach s,$(STAGES),$(eval EXTRA_kingman_acc_$(s) := $(TOP_VIEWS)))
+$(foreach l,$(LEVELS),$(eval EXTRA_$(l)_7_place += $(B)/$(l)/sync_stages.txt))
+
+# One timed run of a tool, its log kept beside the results
+define run_logged
+	@mkdir -p $(B)/$(1)/logs
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(3) > $(B)/$(1)/logs/$(2).log 2>&1; then \
+	  tail -n 30 $(B)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(B)/$(1)/logs/$(2).log"; exit 1; \
+	fi; \
+	echo "$(2) $$(( $$(date +%s) - start ))" >> $(B)/$(1)/logs/seconds.txt
+endef
+
+openroad_run = LEVEL=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+# Synthesis
+define synth_rule
+$(B)/$(1)/stamps/synth: FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $(call rtl_files,$(1)) flow/synth.tcl flow/abc.script flow/platform.tcl \
+	  --value black_boxes="$(BLACK_BOXES_$(1))" --value period=$(PERIOD_PS)
+
+$(B)/$(1)/synth.v: $(B)/$(1)/stamps/synth
+	$$(call run_logged,$(1),synth,DESIGN=$(1) RESULTS=$(B)/$(1) PERIOD_PS=$(PERIOD_PS) \
+	  BLACK_BOXES="$(BLACK_BOXES_$(1))" FILES="$(call rtl_files,$(1))" $(YOSYS) -c flow/synth.tcl)
+
+$(B)/$(1)/sync_stages.txt $(B)/$(1)/synth_stat.txt: $(B)/$(1)/synth.v
+endef
+$(foreach l,$(LEVELS),$(eval $(call synth_rule,$(l))))
+
+# Layout stages
+define stage_rule
+$(B)/$(1)/stamps/$(2): $(3) $(EXTRA_$(1)_$(2)) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/$(2).tcl $(call level_inputs,$(1)) $(3) $(EXTRA_$(1)_$(2))
+
+$(B)/$(1)/$(2).odb: $(B)/$(1)/stamps/$(2)
+	$$(call run_logged,$(1),$(2),$(call openroad_run,$(1)) flow/$(2).tcl)
+endef
+$(foreach l,$(LEVELS),\
+  $(eval $(call stage_rule,$(l),1_floorplan,$(B)/$(l)/synth.v))\
+  $(foreach i,2 3 4 5 6 7 8 9,\
+    $(eval $(call stage_rule,$(l),$(word $(i),$(STAGES)),$(B)/$(l)/$(word $(shell expr $(i) - 1),$(STAGES)).odb))))
+
+# By-products that other levels read
+$(B)/acc_bank/outline.tcl: $(B)/acc_bank/1_floorplan.odb
+$(B)/acc_bank/pins.txt: $(B)/acc_bank/3_pins.odb
+
+# Partition abstracts for the top: LEF of the placed block, and a Liberty
+# view for each corner, each written in a session of its own
+define abstract_rule
+$(B)/$(1)/stamps/abstract: $(B)/$(1)/9_detail.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/abstract.tcl $(call level_inputs,$(1)) $(B)/$(1)/9_detail.odb
+
+$(B)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(B)/$(1)/$(1)_$(c).lib) &: $(B)/$(1)/stamps/abstract
+	$$(call run_logged,$(1),abstract_SS,CORNER=SS $(call openroad_run,$(1)) flow/abstract.tcl)
+	$$(call run_logged,$(1),abstract_TT,CORNER=TT $(call openroad_run,$(1)) flow/abstract.tcl)
+	$$(call run_logged,$(1),abstract_FF,CORNER=FF $(call openroad_run,$(1)) flow/abstract.tcl)
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rule,$(p))))
+
+# Placed timing and area reports
+define report_rule
+$(B)/$(1)/stamps/report: $(B)/$(1)/9_detail.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/report.tcl $(call level_inputs,$(1)) $(B)/$(1)/9_detail.odb $(EXTRA_$(1)_9_detail)
+
+$(B)/$(1)/reports/9_detail_summary.txt: $(B)/$(1)/stamps/report
+	$$(call run_logged,$(1),report,STAGE=9_detail $(call openroad_run,$(1)) flow/report.tcl)
+endef
+$(foreach l,$(LEVELS),$(eval $(call report_rule,$(l))))
+
+synth: $(foreach l,$(LEVELS),$(B)/$(l)/synth.v)
+place: $(foreach l,$(LEVELS),$(B)/$(l)/9_detail.odb)
+abstracts: $(TOP_VIEWS)
+reports: $(foreach l,$(LEVELS),$(B)/$(l)/reports/9_detail_summary.txt)
+
+cell-counts: synth
+	$(PYTHON) scripts/cell_counts.py $(foreach l,$(LEVELS),$(B)/$(l)/synth.v) > $(B)/cell_counts.txt
+	@cat $(B)/cell_counts.txt
+
+vt-share: place
+	$(OPENROAD) -python -exit scripts/vt_share.py --limit 0.32 $(foreach l,$(LEVELS),$(B)/$(l)/9_detail.odb) | tee $(B)/vt_share.txt
+
+check-floorplan: place
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(foreach l,$(LEVELS),$(B)/$(l)/9_detail.odb) $(CHECK_FLOORPLAN_ARGS)
+
+# Continuous integration: the bank through global placement, held to its
+# constraints, macro legality and supply connections
+ci-place: $(B)/acc_bank/7_place.odb
+	$(call run_logged,acc_bank,ci_checks,STAGE=7_place $(call openroad_run,acc_bank) flow/ci_checks.tcl)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --stage 7_place $(B)/acc_bank/7_place.odb
+
+# Targets kept for the other parts of the project
+# model:
+# bench:
+# signoff:
+
+clean:
+	rm -rf $(addprefix $(B)/,$(LEVELS)) $(B)/cell_counts.txt $(B)/vt_share.txt
+
+FORCE:

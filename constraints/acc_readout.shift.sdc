@@ -1,0 +1,14 @@
+# acc_readout, scan shift (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 38 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan_mode is high for every test
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en is high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] acc_readout.ports.sdc]

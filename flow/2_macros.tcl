@@ -1,0 +1,145 @@
+# Stage 2: macro and partition placement from the data flow
+source [file join [file dirname [info script]] open.tcl]
+open_stage 1_floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] \
+  core_x0 core_y0 core_x1 core_y1
+
+# Output port bits that a macro's read data reaches within a few cells
+proc reached_bits {inst port_pattern {depth 6}} {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set bits {}
+  for {set step 0} {$step < $depth && [llength $frontier]} {incr step} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp $port_pattern [$bterm getName] -> bit]} {
+          lappend bits $bit
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} continue
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $bits
+}
+
+# Macros of one master, each keyed by the median output bit that its read
+# data reaches, in key order
+proc keyed_macros {master port_pattern} {
+  global block
+  set keyed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set bits [lsort -integer [reached_bits $inst $port_pattern]]
+    if {![llength $bits]} {
+      error "[$inst getName] reaches no output bit, so its place is unknown"
+    }
+    set key [lindex $bits [expr {[llength $bits] / 2}]]
+    puts "[$inst getName]: [llength $bits] output bits, median $key"
+    lappend keyed [list $key $inst]
+  }
+  return [lsort -integer -index 0 $keyed]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc place_fixed {inst x y} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+switch $level {
+  acc_bank {
+    # One row along the south edge: mantissa macros west to east in lane
+    # order, the exponent macro (the block's top 64 bits) in the middle. The
+    # first channel is as wide as the others, so every macro has the same
+    # room west of its pins.
+    set keyed [keyed_macros $macro_master {^blk_data\\?\[(\d+)\\?\]$}]
+    set lane_bits [expr {[llength [get_ports blk_data*]] - 64}]
+    set order {}
+    set exponent {}
+    foreach entry $keyed {
+      lassign $entry key inst
+      if {$key >= $lane_bits} {
+        lappend exponent $inst
+      } else {
+        lappend order $inst
+      }
+    }
+    set order [linsert $order [expr {[llength $order] / 2}] {*}$exponent]
+    set macro_w [expr {[[[lindex $order 0] getMaster] getWidth] / double($dbu)}]
+    set macro_pitch [snap_down [expr {($core_x1 - $core_x0) / [llength $order]}] 0.054]
+    set x0 [expr {$core_x0 + $macro_pitch - $macro_w}]
+    set slot 0
+    foreach inst $order {
+      place_fixed $inst [snap_down [expr {$x0 + $slot * $macro_pitch}] 0.054] $core_y0
+      incr slot
+    }
+  }
+  acc_readout {
+    # Flush with the east edge at mid height, pins facing the lanes, the
+    # lower line bits to the north
+    lassign [keyed_macros $macro_master {^fab_data\\?\[(\d+)\\?\]$}] first second
+    set master [[lindex $first 1] getMaster]
+    set macro_w [expr {[$master getWidth] / double($dbu)}]
+    set macro_h [expr {[$master getHeight] / double($dbu)}]
+    set x [snap_down [expr {$core_x1 - $macro_w}] 0.054]
+    set middle [expr {($core_y0 + $core_y1) / 2}]
+    place_fixed [lindex $first 1] $x [snap_down [expr {$middle + $macro_gap / 2}] 0.27]
+    place_fixed [lindex $second 1] $x [snap_down [expr {$middle - $macro_gap / 2 - $macro_h}] 0.27]
+  }
+  kingman_acc {
+    # Bank k feeds the readout's blk<k>_ port and sits k places from the
+    # north end of the stack
+    set readout [lindex [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "acc_readout" ? $inst : [continue]}}] 0]
+    set bank_h [expr {[[[ord::get_db] findMaster acc_bank] getHeight] / double($dbu)}]
+    set stack_y0 [expr {$core_y0 + $control_height}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "acc_bank"} continue
+      set index ""
+      foreach iterm [[[$inst findITerm blk_valid] getNet] getITerms] {
+        if {[$iterm getInst] eq $readout} {
+          regexp {^blk(\d+)_valid$} [[$iterm getMTerm] getName] -> index
+        }
+      }
+      if {$index eq ""} {
+        error "[$inst getName] drives no blk<k>_valid pin of the readout"
+      }
+      place_fixed $inst [expr {$core_x0 + $ingress_width}] [expr {$stack_y0 + ($bank_count - 1 - $index) * ($bank_h + $stack_channel)}]
+    }
+
+    # Readout flush with the east edge, beside the stack
+    set readout_w [expr {[[$readout getMaster] getWidth] / double($dbu)}]
+    place_fixed $readout [snap_down [expr {$core_x1 - $readout_w}] 0.054] $stack_y0
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts [format "%s at (%.3f %.3f) %s" [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+}
+
+save_stage 2_macros

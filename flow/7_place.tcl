@@ -1,0 +1,142 @@
+# Stage 7: timing-driven global placement, then scan chains stitched by location
+source [file join [file dirname [info script]] open.tcl]
+open_stage 6_scan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_placement -timing_driven -density $place_density
+
+# Clock port behind a flop's clock pin, through gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Remove a net's driver once nothing reads the net (the RTL's tie-off of a
+# scan output), and the ties behind it
+proc remove_dead_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    set driver $iterm
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set cell [$driver getInst]
+  set inputs {}
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
+}
+
+# Synchronizer flops, which may not end a chain
+set sync_scopes {}
+if {[file exists $build_dir/sync_stages.txt]} {
+  set handle [open $build_dir/sync_stages.txt]
+  set sync_scopes [string trim [read $handle]]
+  close $handle
+}
+proc in_synchronizer {inst} {
+  global sync_scopes
+  set name [regsub -all {\\} [$inst getName] {}]
+  foreach scope $sync_scopes {
+    if {[string first "$scope." $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Flops by clock, in a serpentine over horizontal bands
+set band 2.7
+set by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  set row [expr {int($y / ($band * $dbu))}]
+  set key [expr {$row % 2 ? -$x : $x}]
+  dict lappend by_clock $root [list $row $key $inst]
+}
+
+set report [open $build_dir/scan_chains.txt w]
+foreach {clock ports} $scan_chains {
+  if {![dict exists $by_clock $clock]} {
+    error "no scan flop is clocked from $clock"
+  }
+  set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $by_clock $clock]]] {lindex $entry 2}]
+  set count [llength $flops]
+  set chains [llength $ports]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set members [lrange $flops $first $last]
+
+    # A synchronizer flop at the end trades places with the nearest flop
+    # before it that is not one
+    set end [expr {[llength $members] - 1}]
+    if {[in_synchronizer [lindex $members $end]]} {
+      for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
+        if {![in_synchronizer [lindex $members $i]]} {
+          set swap [lindex $members $i]
+          lset members $i [lindex $members $end]
+          lset members $end $swap
+          break
+        }
+      }
+    }
+
+    set port [lindex $ports $chain]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan port pair $port is missing"
+    }
+    set source [$scan_in getNet]
+    foreach flop $members {
+      [$flop findITerm SI] connect $source
+      set source [[$flop findITerm QN] getNet]
+    }
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $source
+    remove_dead_driver $old
+    puts $report "chain $port $clock [llength $members] [$scan_in getName] -> [[lindex $members 0] getName] ... [[lindex $members end] getName] -> [$scan_out getName]"
+  }
+}
+close $report
+
+# Supplies of the cells added in this stage
+global_connect
+
+save_stage 7_place

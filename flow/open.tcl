@@ -1,0 +1,105 @@
+# Session set-up for every layout stage: views, settings, design, constraints
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/platform.tcl
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/settings/$level.tcl
+set_thread_count $::env(THREADS)
+
+# Liberty timing groups on output pins, harmless on this kit
+suppress_message STA 1212
+# Pins are snapped onto the edge, one message each
+suppress_message PPL 70
+
+proc read_views {{corner SS}} {
+  read_physical_views
+  read_timing_views $corner
+}
+
+proc read_physical_views {} {
+  global tech_lef level_macros partition_views
+  read_lef $tech_lef
+  foreach vt {LVT RVT SLVT} {
+    read_lef [std_lef $vt]
+  }
+  foreach master $level_macros {
+    read_lef [macro_lef $master]
+  }
+  foreach partition $partition_views {
+    read_lef build/$partition/$partition.lef
+  }
+}
+
+proc read_timing_views {corner} {
+  global level_macros partition_views
+
+  # Standard cells first, so that the session's units are ps and fF
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [std_libs $corner $vt] {
+      read_liberty $lib
+    }
+  }
+  foreach master $level_macros {
+    read_liberty [macro_lib $master]
+  }
+  foreach partition $partition_views {
+    read_liberty build/$partition/${partition}_$corner.lib
+  }
+}
+
+proc set_parasitics_model {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  # The platform leaves M8 and M9 without resistance, which stops the
+  # power-grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
+}
+
+proc read_constraints {{mode func}} {
+  global level
+  read_sdc constraints/$level.$mode.sdc
+  # The flow times functional mode with scan_en free, so that the shift
+  # paths (QN to SI) are repaired together with the functional ones
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    # scan_en only switches between shifts, which run at 10 ns, so its paths
+    # get eight functional cycles here (and seven for hold)
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
+  }
+}
+
+# Endpoint groups with a slack target (the bank's loop stages) get that much
+# more setup uncertainty on their clock pins while the flow repairs, so that
+# repair leaves them the margin. Reports time them against the plain SDC.
+proc add_group_margins {} {
+  global endpoint_groups clock_setup_uncertainty
+  if {![info exists endpoint_groups]} return
+  foreach {name patterns target} $endpoint_groups {
+    set cells [get_cells -quiet $patterns]
+    if {![llength $cells]} {
+      puts "Endpoint group $name matches no cell"
+      continue
+    }
+    set clock_pins [get_pins -quiet -of_objects $cells -filter "is_clock == 1"]
+    set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $target}] $clock_pins
+    puts "Endpoint group $name: [llength $clock_pins] registers with $target ps of margin"
+  }
+}
+
+proc open_stage {stage} {
+  global build_dir dont_use_cells
+  read_db $build_dir/$stage.odb
+  read_timing_views SS
+  set_parasitics_model
+  read_constraints
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+}

@@ -1,0 +1,55 @@
+# ASAP7 views shared by the synthesis and layout scripts
+
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Corner tags follow the Liberty file names
+set corner_conditions {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
+
+proc vt_tag {vt} {
+  return [dict get {LVT L RVT R SLVT SL} $vt]
+}
+
+proc std_libs {corner vt} {
+  global lib_dir
+  set libs {}
+  foreach group {AO INVBUF OA SIMPLE} stamp {211120 220122 211120 211120} {
+    lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${stamp}.lib.gz
+  }
+  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  return $libs
+}
+
+proc std_lef {vt} {
+  global lef_dir
+  return $lef_dir/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
+}
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+
+# The SRAM views exist at one (typical) corner only
+set macro_masters {fakeregfile_128x64 fakeram7_64x256}
+proc macro_lib {master} {
+  global lib_dir
+  return $lib_dir/$master.lib
+}
+proc macro_lef {master} {
+  global lef_dir
+  return $lef_dir/$master.lef
+}
+
+# Cells kept out of mapping. DFFHQx4 has no scan twin, and the x1p and xp
+# sizes crowd the pins.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Cells kept out of repair; scan flops and clock gates may still be resized
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DHL* DLL*}
+
+set site asap7sc7p5t
+set tap_cell_prefix TAPCELL_ASAP7_75t_
+set tie_hi_cell TIEHIx1_ASAP7_75t_L
+set tie_lo_cell TIELOx1_ASAP7_75t_L
+
+# The specification's setup uncertainty (ps), as in the SDC
+set clock_setup_uncertainty 38

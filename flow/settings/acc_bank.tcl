@@ -1,0 +1,50 @@
+# Bank partition settings by stage
+source [file join [file dirname [info script]] stack.tcl]
+
+# Floorplan: the width sets the stack's height, and with it the readout's
+# shape; the height follows from the area
+set core_width 239.76
+set core_utilization 0.51
+set repair_allowance 0.04
+set core_margin {1.08 1.08}
+set level_macros {fakeregfile_128x64}
+set partition_views {}
+
+# Macros: a row along the south edge at an even pitch, pins (west edge)
+# facing their lanes
+set macro_master fakeregfile_128x64
+set macro_halo {1.5 1.08}
+
+# Pins
+set pin_layers_side {M4 M6}
+set pins_west {upd_data* upd_valid upd_row* upd_first upd_round drn_* sr_* core_rst_n core_clk scan_*}
+set pins_east {blk_data* blk_valid blk_ready}
+
+# Power grid
+set rail_layers {M1 M2}
+set strap_layers {M5 M6}
+set strap_pitch {5.4 5.4}
+set strap_width {0.12 0.288}
+
+# Placement
+set place_density 0.60
+
+# Repair
+set setup_margin 0
+set repair_passes 10
+set recover_power_percent 0
+
+# Reports: the three loop stages, by the registers that end them, need 15%
+# of the period of setup slack
+set endpoint_groups {
+  loop_stage_1 {c5_*} 187
+  loop_stage_2 {c6_*} 187
+  loop_stage_3 {wr_* c7_*} 187
+}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Scan
+set scan_chains {core_clk {0 1 2 3}}

@@ -1,0 +1,42 @@
+# Readout partition settings by stage
+source [file join [file dirname [info script]] stack.tcl]
+
+# Floorplan: the stack's full height, width from the area
+set core_utilization 0.54
+set repair_allowance 0.04
+set core_margin {1.08 1.08}
+set level_macros {fakeram7_64x256}
+set partition_views {}
+
+# Macros: the output buffer at mid height on the east side, pins facing west
+set macro_master fakeram7_64x256
+set macro_halo {1.5 1.08}
+set macro_gap 2.16
+set logic_width_min 8.64
+
+# Pins
+set pin_layers_side {M4 M6}
+set pins_west {blk*}
+set pins_east {fab_*}
+set pins_south {tag_* crd_ready done_* core_clk core_rst_n scan_*}
+
+# Power grid
+set rail_layers {M1 M2}
+set strap_layers {M5 M6}
+set strap_pitch {5.4 5.4}
+set strap_width {0.12 0.288}
+
+# Placement
+set place_density 0.62
+
+# Repair
+set setup_margin 0
+set repair_passes 10
+set recover_power_percent 0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Scan
+set scan_chains {core_clk {0 1 2 3}}

@@ -1,0 +1,42 @@
+# Top-level settings by stage
+source [file join [file dirname [info script]] stack.tcl]
+
+# Floorplan: the partitions' outlines, the ingress column and the control strip
+set core_margin {2.16 2.16}
+set level_macros {}
+set partition_views {acc_bank acc_readout}
+
+# Partitions
+set macro_halo {1.08 1.08}
+
+# Pins
+set pin_layers_side {M4 M6}
+set pin_layers_south {M5 M7}
+set pins_west_control {mxu_row_valid mxu_row_ready mxu_row_first mxu_row_last mxu_row_addr*}
+set pins_east_control {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata* ahb_hreadyout ahb_hresp ahb_hrdata*}
+set pins_south {core_clk core_rst_n scan_en scan_mode scan_in* scan_out* fabric_rst_n fabric_clk}
+
+# Power grid: rails, M5 and M6 straps where the top has rows, M7 over
+# everything down onto the partitions' M6 straps, then the M8 and M9 mesh
+set rail_layers {M1 M2}
+set strap_layers {M5 M6}
+set strap_pitch {5.4 5.4}
+set strap_width {0.12 0.288}
+set mesh_layers {M7 M8 M9}
+set mesh_pitch {10.8 20.0 20.0}
+set mesh_width {0.544 1.6 1.6}
+
+# Placement
+set place_density 0.55
+
+# Repair
+set setup_margin 0
+set repair_passes 10
+set recover_power_percent 0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Scan: three chains of core_clk flops and one of fabric_clk flops
+set scan_chains {core_clk {20 21 22} fabric_clk {23}}
