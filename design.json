@@ -92,7 +92,9 @@
   "model": "model/kingman_acc_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "acc_bank",
+    "acc_readout"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,37 @@
+include = "signoff/kingman_acc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kingman_acc/synth.v"
+odb = "build/kingman_acc/final.odb"
+gds = "build/kingman_acc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kingman_acc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kingman_acc.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "acc_bank"
+lef = "build/acc_bank/acc_bank.lef"
+gds = "build/acc_bank/final.gds"
+lib = { slow = "build/acc_bank/acc_bank_SS.lib", typical = "build/acc_bank/acc_bank_TT.lib", fast = "build/acc_bank/acc_bank_FF.lib" }
+report = "build/signoff/acc_bank/report.json"
+
+[[macro]]
+name = "acc_readout"
+lef = "build/acc_readout/acc_readout.lef"
+gds = "build/acc_readout/final.gds"
+lib = { slow = "build/acc_readout/acc_readout_SS.lib", typical = "build/acc_readout/acc_readout_TT.lib", fast = "build/acc_readout/acc_readout_FF.lib" }
+report = "build/signoff/acc_readout/report.json"
