@@ -8,7 +8,7 @@ import sys
 from dataclasses import dataclass
 from pathlib import Path
 
-from kingman_acc_model import (BF16, COLUMNS, E4M3, E5M2, FORMATS, LANES, absmax_word, accumulate_row,
+from kingman_acc_model import (ACC_WIDTH, BF16, COLUMNS, E4M3, E5M2, FORMATS, LANES, absmax_word, accumulate_row,
                                check_width, line_words, pack_lines, row_codes)
 
 SEED = 0x4B41
@@ -405,7 +405,7 @@ def render(cases, width):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--width", type=int, default=32, help="ACC_WIDTH")
+    parser.add_argument("--width", type=int, default=ACC_WIDTH, help="ACC_WIDTH")
     parser.add_argument("--output", type=Path, default=DEFAULT_OUTPUT)
     parser.add_argument("--check", action="store_true", help="fail if the file differs instead of writing it")
     arguments = parser.parse_args(argv)

@@ -4,6 +4,8 @@ from collections import deque
 from dataclasses import dataclass, field
 from enum import IntEnum
 from fractions import Fraction
+from pathlib import Path
+import re
 
 LANES = 16
 BANKS = 4
@@ -13,6 +15,17 @@ TILES = 8
 EXPONENT_MIN = -512
 EXPONENT_MAX = 511
 WIDTHS = (28, 32, 36)
+
+
+def package_width(path=Path(__file__).resolve().parent.parent / "rtl" / "acc_pkg.sv"):
+    """ACC_WIDTH as the RTL package sets it."""
+    match = re.search(r"localparam int ACC_WIDTH = (\d+);", path.read_text())
+    if match is None:
+        raise ValueError(f"no ACC_WIDTH in {path}")
+    return int(match.group(1))
+
+
+ACC_WIDTH = package_width()
 LINE_BITS = 512
 ADDRESS_BITS = 26
 
@@ -142,7 +155,7 @@ class Block:
         return word | self.exponent_word() << (width * LANES)
 
 
-def update_block(stored, words, width=32, first=False):
+def update_block(stored, words, width=ACC_WIDTH, first=False):
     """One update of a 16-lane block with 16 FP32 words; stored is ignored on a first pass."""
     check_width(width)
     if len(words) != LANES:
@@ -197,7 +210,7 @@ def update_block(stored, words, width=32, first=False):
     return Block(new_exponent, mantissas, codes)
 
 
-def update_row(stored, words, width=32, first=False):
+def update_row(stored, words, width=ACC_WIDTH, first=False):
     """Update the four blocks of a row with its 64 FP32 columns."""
     if len(words) != COLUMNS:
         raise ValueError("a row update takes 64 words")
@@ -207,7 +220,7 @@ def update_row(stored, words, width=32, first=False):
             for bank in range(BANKS)]
 
 
-def accumulate_row(passes, width=32):
+def accumulate_row(passes, width=ACC_WIDTH):
     """Blocks of a row after its passes, each a list of 64 FP32 words."""
     blocks = None
     for index, words in enumerate(passes):
@@ -234,7 +247,7 @@ def encode_finite(magnitude, power, negative, fmt):
     return sign | min(code, fmt.largest)
 
 
-def convert_lane(mantissa, exponent, code, format_code, scale, width=32):
+def convert_lane(mantissa, exponent, code, format_code, scale, width=ACC_WIDTH):
     fmt = FORMATS[format_code]
     if code == NAN:
         return fmt.nan
@@ -245,7 +258,7 @@ def convert_lane(mantissa, exponent, code, format_code, scale, width=32):
     return encode_finite(abs(mantissa), exponent - (width - 2) + scale, mantissa < 0, fmt)
 
 
-def row_codes(blocks, format_code, scale, width=32):
+def row_codes(blocks, format_code, scale, width=ACC_WIDTH):
     return [convert_lane(block.mantissas[lane], block.exponent, block.codes[lane], format_code, scale, width)
             for block in blocks for lane in range(LANES)]
 
@@ -288,7 +301,7 @@ def round_fp32(magnitude, power):
     return (leading + 127) << 23 | (rounded - (1 << 23))
 
 
-def absmax_word(blocks, width=32):
+def absmax_word(blocks, width=ACC_WIDTH):
     """Tile absolute maximum over every lane of every block, as an FP32 word."""
     codes = [code for block in blocks for code in block.codes]
     if NAN in codes:
@@ -389,7 +402,7 @@ class Accumulator:
     caller, which asks next_drain() for the row that may drain and calls drain() when it does.
     """
 
-    def __init__(self, width=32, buffer_lines=BUFFER_LINES):
+    def __init__(self, width=ACC_WIDTH, buffer_lines=BUFFER_LINES):
         self.width = check_width(width)
         self.buffer_lines = buffer_lines
         self.rows = [RowRecord() for _ in range(ROWS)]

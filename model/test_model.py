@@ -10,10 +10,31 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
-from kingman_acc_model import (BF16, E4M3, E5M2, FINITE, FORMATS, NAN, NEGATIVE_INFINITY,  # noqa: E402
-                               POSITIVE_INFINITY, Accumulator, Block, ErrorKind, RowState, TileState, absmax_word,
-                               combine_codes, convert_lane, fp32_value, leading_sign_count, line_addresses, line_words,
-                               pack_lines, unpack_fp32, update_block)
+from kingman_acc_model import (ACC_WIDTH, BF16, E4M3, E5M2, FINITE, FORMATS, NAN, NEGATIVE_INFINITY,  # noqa: E402
+                               POSITIVE_INFINITY, Block, ErrorKind, RowState, TileState,
+                               combine_codes, fp32_value, leading_sign_count, line_addresses, line_words,
+                               pack_lines, unpack_fp32)
+from kingman_acc_model import Accumulator as PackageAccumulator  # noqa: E402
+import kingman_acc_model  # noqa: E402
+
+# The worked examples are written for W = 32; the vector file follows the package's ACC_WIDTH.
+WORKED_WIDTH = 32
+
+
+def update_block(stored, words, width=WORKED_WIDTH, first=False):
+    return kingman_acc_model.update_block(stored, words, width, first)
+
+
+def absmax_word(blocks, width=WORKED_WIDTH):
+    return kingman_acc_model.absmax_word(blocks, width)
+
+
+def convert_lane(mantissa, exponent, code, format_code, scale, width=WORKED_WIDTH):
+    return kingman_acc_model.convert_lane(mantissa, exponent, code, format_code, scale, width)
+
+
+def Accumulator(width=WORKED_WIDTH, **keywords):
+    return PackageAccumulator(width, **keywords)
 
 
 def expect(actual, expected, what=""):
@@ -356,7 +377,7 @@ def test_arm_and_cancel():
 def test_vector_file_is_current():
     path = gen_cases.DEFAULT_OUTPUT
     expect(path.exists(), True, f"{path} exists")
-    expect(path.read_text() == gen_cases.render(gen_cases.build_cases(), 32), True, "numerics.memh matches the generator")
+    expect(path.read_text() == gen_cases.render(gen_cases.build_cases(), ACC_WIDTH), True, "numerics.memh matches the generator")
 
 
 def test_wrong_expected_value_fails():

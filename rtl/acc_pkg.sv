@@ -2,7 +2,7 @@
 package acc_pkg;
 
   // Mantissa width; 28, 32 or 36
-  localparam int ACC_WIDTH = 32;
+  localparam int ACC_WIDTH = 28;
 
   // Width of a mantissa shift distance; a shift of ACC_WIDTH - 1 or more leaves only sign bits
   localparam int SHIFT_BITS = $clog2(ACC_WIDTH);
