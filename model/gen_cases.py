@@ -74,6 +74,10 @@ class Case:
     scale: int
     passes: list
 
+    def __post_init__(self):
+        if not -128 <= self.scale <= 127:
+            raise ValueError(f"{self.name}: scale {self.scale} does not fit the 8-bit SCALE field")
+
     @property
     def rows(self):
         return len(self.passes[0])
@@ -298,7 +302,7 @@ def floor_cases():
     cases = []
     minus = lanes("80800001", "00800001", "80800003", "00800003", "80800000", "00800100", "80FFFFFF", "00800001")
     plus = lanes("00800000", "80800000", "00800000", "80800000", "00800000", "80800000", "00FFFFFE", "80800000")
-    for fmt, scale in ((BF16, 16), (E5M2, 136)):
+    for fmt, scale in ((BF16, 16), (E5M2, 127)):
         cases.append(Case(f"exponent_floor_{FORMAT_NAMES[fmt]}", fmt, scale, [
             [row(lanes(*["80800001"] * 16)), row(lanes(*["00800001"] * 16)), row(minus, plus, minus[::-1], plus[::-1])],
             [row(lanes(*["00800000"] * 16)), row(lanes(*["80800000"] * 16)), row(plus, minus, plus[::-1], minus[::-1])]]))
