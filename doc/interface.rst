@@ -58,7 +58,10 @@ While ``fabric_rst_n`` holds the slave in reset (up to E2 of ``fabric_clk``), ``
 After ``core_rst_n`` alone, ``mxu_row_ready`` is high from E3 of ``core_clk``, so a row offered in the cycle
 that starts at E3 is taken. The AHB side learns that the core has left reset through a synchronizer, so an AHB
 access whose address phase is sampled in the first 6 ``fabric_clk`` cycles after ``core_rst_n`` rises either
-gets ERROR and has no effect, or is performed. From the 7th cycle on it is performed.
+gets ERROR and has no effect, or is performed. These are the address phases sampled at the first to sixth
+``fabric_clk`` rising edges after the pin rises. From the seventh edge on the access is performed. When
+``core_rst_n`` is asserted during an access, the answer is ERROR, except that an OKAY already completing at the
+first ``fabric_clk`` edge after the assertion may stand.
 
 In ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive the flops' resets directly.
 
@@ -264,7 +267,7 @@ Rows of a tile drain in row order, and tiles in the order they were armed. The d
 until that row is FINISHED, even if later rows are. A drain reads the row from all four banks at once and
 needs the bank read port in a cycle in which no update reads it: an idle cycle, or a first pass. If no such slot
 comes, ``mxu_row_ready`` goes low for one cycle to make one. Drains are at least four cycles apart, and one is
-scheduled only while the output buffer has at least two lines that are neither filled nor reserved. The drain
+scheduled only while the 64-line output buffer has at least two lines that are neither filled nor reserved. The drain
 then reserves the row's lines (one in FP8, two in BF16).
 
 Accumulation never stalls for any other reason. Rows that are FINISHED wait in the banks while the buffer is
@@ -319,8 +322,8 @@ follows it. Lines reach the fabric in drain order. ``fab_last`` marks the last l
 
 The tile's absolute maximum is taken over every lane of every row of the tile, before the scale. It is
 0x7FC00000 if any lane is NaN, else 0x7F800000 if any lane is infinite. Otherwise it is the largest |m| times
-2^(E - (W - 2)), rounded to FP32 with round-to-nearest-even, saturated to 0x7F7FFFFF and flushed to +0 below
-2^-126. A tile of zeros gives 0.
+2^(E - (W - 2)), rounded to FP32 with round-to-nearest-even, then saturated to 0x7F7FFFFF and flushed to +0 if
+the rounded value is below 2^-126. A tile of zeros gives 0.
 
 Tiles
 -----
@@ -452,12 +455,12 @@ zero and ignore writes. Writes to read-only words are ignored with OKAY.
      -
 
 ERROR_INFO captures the row and kind of the first error seen while VALID is clear. VALID clears when a write
-to ERROR leaves every ERROR bit clear. An error in the same cycle as that write still sets its bit and, if it
+to ERROR leaves every ERROR bit clear, and ROW and KIND keep their values. An error in the same cycle as that write still sets its bit and, if it
 is the only one, is captured.
 
 A write to TILE_ROWS, TILE_FORMAT or TILE_LINE_BASE of a tile in ARMED or CANCELLING state is ignored with
 ERROR. A TILE_CONTROL write with both ARM and CANCEL set is ignored with ERROR. CANCEL to a tile that is not ARMED
-is ignored with OKAY. ROUND is stored and passed to the banks, and has no effect in the base design.
+is ignored with OKAY, and so is a TILE_CONTROL write with neither bit set. ROUND is stored and passed to the banks, and has no effect in the base design.
 
 AHB-Lite
 --------
@@ -502,7 +505,9 @@ Where requests meet
        goes on.
    * - One free line left when the next row to drain is BF16 (or FP8)
      - The drain waits until two lines are free, in every format.
-   * - An arm whose rows overlap a tile in ARMED or CANCELLING state
+   * - An arm over rows that still belong to a tile in ARMED or CANCELLING state
+     - Refused with ERROR. Rows already drained have left their tile and can be armed again.
+   * - ARM written to a tile in ARMED or CANCELLING state
      - Refused with ERROR.
    * - A descriptor write to a tile in ARMED or CANCELLING state
      - Ignored with ERROR, except CANCEL.

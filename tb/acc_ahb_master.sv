@@ -55,6 +55,8 @@ module acc_ahb_master (
   int foreign_left = 0;
   bit foreign_phase = 0;
   logic [31:0] expected_rdata = 0;
+  realtime last_edge = 0;
+  event kick;
 
   int unsigned transfers = 0;
   int unsigned errors_seen = 0;
@@ -86,6 +88,7 @@ module acc_ahb_master (
     request.foreign_waits = foreign_waits;
     request.not_before = not_before;
     waiting.push_back(request);
+    ->kick;
     return request.id;
   endfunction
 
@@ -117,9 +120,26 @@ module acc_ahb_master (
 
   // A new address phase may be sampled from E3 after the fabric reset
   function automatic bit may_start(request_t request);
-    return rst_n && (edge_count + 1 >= release_edge + 2) && (edge_count + 1 >= request.not_before) &&
+    return rst_n && reset_edges == 0 && (edge_count + 1 >= release_edge + 2) && (edge_count + 1 >= request.not_before) &&
            (pipelined || !data_valid || !request.select);
   endfunction
+
+  function automatic void drive_address();
+    hsel = address_phase.select;
+    haddr = address_phase.address;
+    htrans = address_phase.trans;
+    hwrite = address_phase.write;
+    hsize = address_phase.size;
+  endfunction
+
+  // A request made in the middle of an idle cycle goes on the bus at once, to be sampled at the next edge
+  always @(kick) begin
+    if (!address_valid && waiting.size() > 0 && may_start(waiting[0]) && $realtime - last_edge > drive_delay) begin
+      address_phase = waiting.pop_front();
+      address_valid = 1;
+      drive_address();
+    end
+  end
 
   always @(posedge clk) begin : engine
     logic ready_now;
@@ -134,11 +154,14 @@ module acc_ahb_master (
     rdata_now = hrdata;
     read_done = 0;
     edge_count++;
+    last_edge = $realtime;
 
     if (!rst_n) begin
       reset_edges++;
       if (address_valid && address_phase.select) finish(address_phase, RESP_LOST, 0, -1, -1);
       if (data_valid && data_phase.select) finish(data_phase, RESP_LOST, 0, data_edge, data_cycle);
+      // the master is reset with the slave, so requests not yet started are dropped too
+      while (waiting.size() > 0) finish(waiting.pop_front(), RESP_LOST, 0, -1, -1);
       address_valid = 0;
       data_valid = 0;
       foreign_phase = 0;
@@ -234,19 +257,14 @@ module acc_ahb_master (
     end
 
     #(drive_delay);
-    if (address_valid) begin
-      hsel <= address_phase.select;
-      haddr <= address_phase.address;
-      htrans <= address_phase.trans;
-      hwrite <= address_phase.write;
-      hsize <= address_phase.size;
-    end else begin
-      hsel <= idle_noise ? 1'($urandom) : 1'b0;
-      haddr <= 12'($urandom);
-      htrans <= idle_noise ? 2'($urandom_range(1)) : 2'd0;
-      hwrite <= 1'($urandom);
-      hsize <= 3'($urandom);
+    if (address_valid) drive_address();
+    else begin
+      hsel = idle_noise ? 1'($urandom) : 1'b0;
+      haddr = 12'($urandom);
+      htrans = idle_noise ? 2'($urandom_range(1)) : 2'd0;
+      hwrite = 1'($urandom);
+      hsize = 3'($urandom);
     end
-    hwdata <= (data_valid && data_phase.select && data_phase.write) ? data_phase.wdata : $urandom;
+    hwdata = (data_valid && data_phase.select && data_phase.write) ? data_phase.wdata : $urandom;
   end
 endmodule

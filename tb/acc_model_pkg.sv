@@ -757,7 +757,7 @@ package acc_model_pkg;
     endtask
 
     // Wait until every line of the tile was taken, then poll until it reads DONE and check its results
-    task wait_tile_done(int t, int limit = 20000);
+    task wait_tile_done(int t, int limit = 20000, bit results = 1);
       longint start = core_cycle;
       if (model.tile_state[t] != STATE_ARMED) return;
       while (!model.tile_all_lines_taken(t)) begin
@@ -770,8 +770,10 @@ package acc_model_pkg;
       end
       for (int poll = 0; poll < 40 && model.tile_state[t] == STATE_ARMED; poll++) peek(tile_reg(t, TILE_STATE));
       check(model.tile_state[t] == STATE_DONE, $sformatf("tile %0d never read DONE after its last line", t));
-      peek(tile_reg(t, TILE_LINES));
-      peek(tile_reg(t, TILE_ABSMAX));
+      if (results) begin
+        peek(tile_reg(t, TILE_LINES));
+        peek(tile_reg(t, TILE_ABSMAX));
+      end
     endtask
 
     // Poll a cancelled tile until it reads CANCELLED or DONE

@@ -58,7 +58,7 @@ package acc_ref_pkg;
     longint end_cycle;
   } ahb_result_t;
 
-  function automatic logic [11:0] tile_reg(int tile, int offset); /* verilator no_inline_task */
+  function automatic logic [11:0] tile_reg(int tile, int offset);
     return REG_TILE + 12'(32 * tile + offset);
   endfunction
 
@@ -87,19 +87,19 @@ package acc_ref_pkg;
 
   typedef block_t [BANKS-1:0] row_value_t;
 
-  function automatic longint sign_extend(logic [W-1:0] value); /* verilator no_inline_task */
+  function automatic longint sign_extend(logic [W-1:0] value);
     longint result = longint'(value);
     if (value[W-1]) result = result - (longint'(1) << W);
     return result;
   endfunction
 
-  function automatic longint shift_right(longint value, int amount); /* verilator no_inline_task */
+  function automatic longint shift_right(longint value, int amount);
     if (amount <= 0) return value;
     if (amount >= 63) return (value < 0) ? -1 : 0;
     return value >>> amount;
   endfunction
 
-  function automatic int bit_length(longint unsigned value); /* verilator no_inline_task */
+  function automatic int bit_length(longint unsigned value);
     int length = 0;
     while (value != 0) begin
       value = value >> 1;
@@ -108,12 +108,12 @@ package acc_ref_pkg;
     return length;
   endfunction
 
-  function automatic int leading_signs(longint value, int width); /* verilator no_inline_task */
+  function automatic int leading_signs(longint value, int width);
     longint unsigned magnitude = (value < 0) ? longint'(~value) : value;
     return width - 1 - bit_length(magnitude);
   endfunction
 
-  function automatic block_t block_update(block_t stored, bit first, logic [16*32-1:0] data); /* verilator no_inline_task */
+  function automatic block_t block_update(block_t stored, bit first, logic [16*32-1:0] data);
     block_t result;
     int incoming_exp = EXP_MIN;
     int stored_exp;
@@ -202,7 +202,7 @@ package acc_ref_pkg;
     return result;
   endfunction
 
-  function automatic row_value_t row_update(row_value_t stored, bit first, logic [ROW_DATA_BITS-1:0] data); /* verilator no_inline_task */
+  function automatic row_value_t row_update(row_value_t stored, bit first, logic [ROW_DATA_BITS-1:0] data);
     row_value_t result;
     for (int k = 0; k < BANKS; k++) result[k] = block_update(stored[k], first, data[512*k+:512]);
     return result;
@@ -211,7 +211,7 @@ package acc_ref_pkg;
   // Round magnitude * 2^exponent to a float of the given shape; returns the code without sign
   // and with saturation at largest_code.
   function automatic int unsigned round_magnitude(longint unsigned magnitude, int exponent, int fraction_bits,
-                                                  int bias, int exponent_bits, int unsigned largest_code); /* verilator no_inline_task */
+                                                  int bias, int exponent_bits, int unsigned largest_code);
     int msb = bit_length(magnitude) - 1;
     int value_exp = msb + exponent;
     int min_exp = 1 - bias;
@@ -249,7 +249,7 @@ package acc_ref_pkg;
   endfunction
 
   function automatic logic [15:0] convert_lane(int format, int scale, logic [W-1:0] mant, int exponent,
-                                               logic [1:0] code); /* verilator no_inline_task */
+                                               logic [1:0] code);
     longint m = sign_extend(mant);
     bit negative = (m < 0);
     longint unsigned magnitude = negative ? longint'(-m) : longint'(m);
@@ -273,11 +273,11 @@ package acc_ref_pkg;
     return 16'(result);
   endfunction
 
-  function automatic int lines_per_row(int format); /* verilator no_inline_task */
+  function automatic int lines_per_row(int format);
     return (format == FORMAT_BF16) ? 2 : 1;
   endfunction
 
-  function automatic logic [LINE_BITS-1:0] row_line(row_value_t value, int format, int scale, int index); /* verilator no_inline_task */
+  function automatic logic [LINE_BITS-1:0] row_line(row_value_t value, int format, int scale, int index);
     logic [LINE_BITS-1:0] line = '0;
     if (format == FORMAT_BF16) begin
       for (int c = 0; c < 32; c++) begin
@@ -296,7 +296,7 @@ package acc_ref_pkg;
   endfunction
 
   // Tile absolute maximum, folded row by row: bits of the largest finite lane as FP32, plus flags
-  function automatic logic [31:0] lane_magnitude_fp32(logic [W-1:0] mant, int exponent); /* verilator no_inline_task */
+  function automatic logic [31:0] lane_magnitude_fp32(logic [W-1:0] mant, int exponent);
     longint m = sign_extend(mant);
     longint unsigned magnitude = (m < 0) ? longint'(-m) : longint'(m);
     int value_exp = exponent - (W - 2);
@@ -311,7 +311,7 @@ package acc_ref_pkg;
     logic [31:0] largest;
   } absmax_t;
 
-  function automatic absmax_t absmax_fold(absmax_t acc, row_value_t value); /* verilator no_inline_task */
+  function automatic absmax_t absmax_fold(absmax_t acc, row_value_t value);
     for (int k = 0; k < BANKS; k++)
       for (int i = 0; i < LANES; i++) begin
         logic [31:0] lane;
@@ -325,14 +325,14 @@ package acc_ref_pkg;
     return acc;
   endfunction
 
-  function automatic logic [31:0] absmax_value(absmax_t acc); /* verilator no_inline_task */
+  function automatic logic [31:0] absmax_value(absmax_t acc);
     if (acc.any_nan) return 32'h7FC00000;
     if (acc.any_inf) return 32'h7F800000;
     return acc.largest;
   endfunction
 
   // FP32 helpers for stimulus
-  function automatic logic [31:0] fp32(bit sign, int exponent, int fraction); /* verilator no_inline_task */
+  function automatic logic [31:0] fp32(bit sign, int exponent, int fraction);
     return {sign, 8'(exponent + 127), 23'(fraction)};
   endfunction
 

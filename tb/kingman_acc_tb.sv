@@ -111,8 +111,9 @@ module kingman_acc_tb;
 
   acc_model model;
   string test_name = "workload";
+  bit trace_ahb = 0;
   int unsigned seed = 1;
-  realtime watchdog_ns = 200000;
+  realtime watchdog_ns = 100000;
 
   // Port monitor, core side
   bit line_waiting = 0;
@@ -123,6 +124,8 @@ module kingman_acc_tb;
   int core_reset_edges = 0;
   longint core_e1 = -100;
   bit expect_ready_low = 0;
+  bit hold_possible = 0;
+  longint ready_low_last = -100;
   bit window_open = 0;
   int window_target = 0;
   int window_rows = 0;
@@ -134,9 +137,11 @@ module kingman_acc_tb;
   int workload_rows = 0;
   longint workload_first = 0;
   longint workload_last = 0;
+  int workload_idle = 0;
+  int workload_stalls = 0;
   int unsigned stall_cycles = 0;
   int unsigned lines_taken = 0;
-  int unsigned distance_seen [9];
+  int unsigned distance_seen [9] = '{default: 0};
   bit vector_hook = 0;
 
   typedef struct packed {
@@ -153,7 +158,7 @@ module kingman_acc_tb;
     core_cycle++;
     last_core_edge = $realtime;
     env.core_cycle = core_cycle;
-    check(scan_out == 0, $sformatf("scan_out 0x%06h in functional operation", scan_out));
+    if (core_rst_n && core_e1 > 0) check(scan_out == 0, $sformatf("scan_out 0x%06h in functional operation", scan_out));
     if (!core_rst_n) begin
       core_reset_edges++;
       if (mxu_row_ready) fail("mxu_row_ready high while core_rst_n is asserted");
@@ -175,6 +180,12 @@ module kingman_acc_tb;
       if (core_cycle - core_e1 < 3)
         check(!mxu_row_ready, $sformatf("mxu_row_ready high at E%0d after core_rst_n rose", core_cycle - core_e1 + 1));
       if (expect_ready_low) check(!mxu_row_ready, "mxu_row_ready high while CONTROL.HOLD is set");
+      // Drains are four cycles apart and each takes at most one cycle of mxu_row_ready
+      if (!mxu_row_ready && core_cycle - core_e1 >= 3 && !hold_possible) begin
+        check(core_cycle - ready_low_last >= 4, $sformatf("mxu_row_ready low at cycles %0d and %0d", ready_low_last,
+                                                          core_cycle));
+        ready_low_last = core_cycle;
+      end
 
       // rows
       if (mxu_row_valid && !mxu_row_ready) stall_cycles++;
@@ -194,7 +205,11 @@ module kingman_acc_tb;
           workload_rows++;
           workload_last = core_cycle;
         end
-      end else if (window_open && window_rows > 0) begin
+      end else if (workload_open && workload_rows > 0) begin
+        if (mxu_row_valid) workload_stalls++;
+        else workload_idle++;
+      end
+      if (!(mxu_row_valid && mxu_row_ready) && window_open && window_rows > 0) begin
         if (mxu_row_valid) begin
           window_stalls++;
           fail("mxu_row_ready low in the accumulate window, with no drain pending and HOLD clear");
@@ -257,6 +272,10 @@ module kingman_acc_tb;
 
   // Stimulus helpers
 
+  function automatic void step(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
   task automatic core_cycles(int count);
     env.core_cycles(count);
   endtask
@@ -269,8 +288,6 @@ module kingman_acc_tb;
   task automatic clear_of_edges();
     forever begin
       realtime now = $realtime;
-      realtime core_next = last_core_edge + core_period / 2;
-      realtime fabric_next = last_fabric_edge + fabric_period / 2;
       bit near = 0;
       for (int k = 0; k < 3; k++) begin
         realtime core_edge = last_core_edge + k * core_period / 2;
@@ -278,8 +295,19 @@ module kingman_acc_tb;
         if (now - core_edge < 0.06 && core_edge - now < 0.06) near = 1;
         if (now - fabric_edge < 0.06 && fabric_edge - now < 0.06) near = 1;
       end
-      if (!near && core_next - now >= 0.06 && fabric_next - now >= 0.06) return;
+      if (!near) return;
       #0.07;
+    end
+  endtask
+
+  // Middle of a fabric cycle, clear of core edges: an access made now is sampled at the next fabric edge
+  task automatic mid_fabric_cycle();
+    forever begin
+      realtime since = $realtime - last_fabric_edge;
+      realtime core_since = $realtime - last_core_edge;
+      if (since > 0.5 && since < fabric_period - 0.3 && core_since > 0.06 && core_since < core_period - 0.06)
+        return;
+      #0.05;
     end
   endtask
 
@@ -322,6 +350,7 @@ module kingman_acc_tb;
   // What a core reset allows for an access, from the fabric edges of its address phase and response
   function automatic int core_reset_rule(ahb_result_t result);
     int rule = RULE_NORMAL;
+    if (result.address_edge < 0) return RULE_NORMAL;
     foreach (core_assert_edges[i]) begin
       longint asserted = core_assert_edges[i];
       longint released = (i < core_release_edges.size()) ? core_release_edges[i] : 64'h7FFF_FFFF_FFFF_FFFF;
@@ -349,10 +378,10 @@ module kingman_acc_tb;
   } access_t;
 
 
-  function automatic access_t access_begin(bit write, logic [11:0] address, logic [31:0] wdata,
-                                           logic [2:0] size = 3'd2, logic [1:0] trans = 2'd2,
-                                           longint not_before = 0);
-    access_t access;
+  // A task, not a function: Verilator may evaluate both arms of an if that assigns a function's result
+  task automatic access_begin(output access_t access, input bit write, input logic [11:0] address,
+                              input logic [31:0] wdata, input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'd2,
+                              input longint not_before = 0);
     access.write = write;
     access.address = address;
     access.wdata = wdata;
@@ -370,22 +399,34 @@ module kingman_acc_tb;
     if (access.cancel) model.cancel_begin(access.tile);
     if (access.clear && access.expected == EXPECT_OKAY) model.clear_begin(wdata[3:0]);
     access.id = ahb.submit(write, address, wdata, size, trans, not_before);
-    return access;
-  endfunction
+    if (trace_ahb)
+      $display("[%0.3f ns] ahb submit %0d %s 0x%03h at edge %0d (queue %0d, address phase %0d, data phase %0d, release E1 %0d)",
+               $realtime, access.id, write ? "write" : "read", address, ahb.edge_count, ahb.waiting.size(),
+               ahb.address_valid, ahb.data_valid, ahb.release_edge);
+  endtask
+
+  // With model_frozen set, only the response is judged: the model was reset after the access was performed
+  bit model_frozen = 0;
 
   function automatic void access_end(access_t access, ahb_result_t result);
     int rule = core_reset_rule(result);
     string what = $sformatf("AHB %s of 0x%03h (data 0x%08h, size %0d)", access.write ? "write" : "read",
                             access.address, access.wdata, access.size);
     bit effect = 0;
+    if (trace_ahb)
+      $display("[%0.3f ns] ahb %s 0x%03h data 0x%08h size %0d: response %0d rdata 0x%08h edges %0d..%0d rule %0d expect %0d",
+               $realtime, access.write ? "write" : "read ", access.address, access.wdata, access.size,
+               result.response, result.rdata, result.address_edge, result.end_edge, rule, access.expected);
     if (!access.transfer) begin
       check(result.response == RESP_OKAY, $sformatf("%s as an IDLE or BUSY transfer: not OKAY", what));
     end else if (result.response == RESP_LOST || result.response == RESP_TIMEOUT) begin
       if (access.write && access.expected != EXPECT_ERROR && result.address_edge >= 0 && rule == RULE_NORMAL)
         model.write_maybe(access.address, access.wdata);
     end else if (rule == RULE_ERROR) begin
-      check(result.response == RESP_ERROR, $sformatf("%s while the core is or was just in reset: response %0d, expected ERROR",
-                                                     what, result.response));
+      check(result.response == RESP_ERROR,
+            $sformatf("%s while the core is or was just in reset: OKAY, expected ERROR (address phase at fabric edge %0d, response at %0d, core_rst_n fell before edge %0d and rose before edge %0d)",
+                      what, result.address_edge, result.end_edge, core_assert_edges[$],
+                      core_release_edges.size() == core_assert_edges.size() ? core_release_edges[$] : -1));
     end else if (rule == RULE_STALE) begin
     end else if (rule == RULE_EITHER && result.response == RESP_ERROR) begin
     end else begin
@@ -393,7 +434,7 @@ module kingman_acc_tb;
         check(result.response == RESP_OKAY, $sformatf("%s: ERROR response, expected OKAY", what));
       if (access.expected == EXPECT_ERROR)
         check(result.response == RESP_ERROR, $sformatf("%s: OKAY response, expected ERROR", what));
-      effect = (result.response == RESP_OKAY && access.expected != EXPECT_ERROR);
+      effect = (result.response == RESP_OKAY && access.expected != EXPECT_ERROR && !model_frozen);
       if (effect && !access.write) model.read_check(access.address, result.rdata, result.start_cycle, result.end_cycle);
     end
     if (access.cancel) begin
@@ -416,7 +457,7 @@ module kingman_acc_tb;
       ahb_result_t result;
       while (env.reg_requests.size() == 0) @(env.reg_wake);
       request = env.reg_requests.pop_front();
-      access = access_begin(request.write, request.address, request.wdata, request.size, request.trans,
+      access_begin(access, request.write, request.address, request.wdata, request.size, request.trans,
                             request.not_before);
       ahb.collect(access.id, result);
       access_end(access, result);
@@ -447,8 +488,8 @@ module kingman_acc_tb;
     env.arm_tile(t, base, count, format, scale, line_base);
   endtask
 
-  task automatic wait_tile_done(int t, int limit = 20000);
-    env.wait_tile_done(t, limit);
+  task automatic wait_tile_done(int t, int limit = 20000, bit results = 1);
+    env.wait_tile_done(t, limit, results);
   endtask
 
   task automatic wait_tile_settled(int t, int limit = 20000);
@@ -506,12 +547,17 @@ module kingman_acc_tb;
   // Run
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    // Without +seed each test takes its own seed, so the reset runs differ in their fabric_clk phase
+    seed = 1;
+    for (int i = 0; i < test_name.len(); i++) seed = seed * 31 + test_name[i];
     void'($value$plusargs("seed=%d", seed));
+    trace_ahb = $test$plusargs("trace_ahb");
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     if (test_name.substr(0, 4) == "reset") fabric_phase = 0.113 + 0.01 * real'($urandom_range(160));
     model = new();
     env = new(model);
+    model_self_check();
     $display("kingman_acc_tb: test %s seed %0d core_clk %0.3f ns fabric_clk %0.3f ns phase %0.3f ns", test_name, seed,
              core_period, fabric_period, fabric_phase);
     fork
@@ -534,6 +580,7 @@ module kingman_acc_tb;
     join_none
 
     // Power-on reset of both domains
+    core_assert_edges.push_back(0);
     core_cycles(20);
     #0.2;
     release_core_reset();

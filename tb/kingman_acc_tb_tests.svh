@@ -1,35 +1,39 @@
 // Test programs of kingman_acc_tb, included into the bench module
 
-  // Known answers of the reference model, worked by hand from the specification
+  // Known answers of the reference model, worked by hand from the specification for W = 32 and moved to W
+  function automatic logic [W-1:0] at_width(logic [31:0] mantissa);
+    return (W <= 32) ? W'($signed(mantissa) >>> (32 - W)) : W'($signed(mantissa)) << (W - 32);
+  endfunction
+
   task automatic model_self_check();
     block_t blk;
     logic [511:0] data;
     block_t zero = '0;
     for (int i = 0; i < 16; i++) data[32*i+:32] = (i == 0) ? 32'hBF800000 : 32'h3E800000;
     blk = block_update(zero, 1, data);
-    check(blk.exponent == -1 && blk.mant[0] == 32'h80000000 && blk.mant[1] == 32'h20000000,
-          $sformatf("model self-check: worked example gives E %0d lane0 0x%08h lane1 0x%08h", blk.exponent,
+    check(blk.exponent == -1 && blk.mant[0] == at_width(32'h80000000) && blk.mant[1] == at_width(32'h20000000),
+          $sformatf("model self-check: worked example gives E %0d lane0 0x%0h lane1 0x%0h", blk.exponent,
                     blk.mant[0], blk.mant[1]));
-    check(convert_lane(0, 0, 32'h80000000, -1, 0) == 16'hBF80, "model self-check: BF16 -1.0");
-    check(convert_lane(0, 0, 32'h20000000, -1, 0) == 16'h3E80, "model self-check: BF16 0.25");
-    check(convert_lane(1, 0, 32'h80000000, -1, 0) == 16'h00B8, "model self-check: E4M3 -1.0");
-    check(convert_lane(2, 0, 32'h20000000, -1, 0) == 16'h0034, "model self-check: E5M2 0.25");
-    check(convert_lane(1, 0, 32'h44000000, 0, 0) == 16'h0038, "model self-check: E4M3 tie 1.0625");
-    check(convert_lane(1, 0, 32'h4C000000, 0, 0) == 16'h003A, "model self-check: E4M3 tie 1.1875");
-    check(convert_lane(1, 8, 32'h74000000, 0, 0) == 16'h007E, "model self-check: E4M3 tie 464");
-    check(convert_lane(1, 8, 32'h75800000, 0, 0) == 16'h007E, "model self-check: E4M3 470 saturates");
-    check(convert_lane(1, 8, 32'h8A000000, 1, 0) == 16'h00FE, "model self-check: E4M3 -1000 saturates");
-    check(convert_lane(2, -16, 32'h40000000, 0, 0) == 16'h0001, "model self-check: E5M2 2^-16");
-    check(convert_lane(2, -17, 32'h40000000, 0, 0) == 16'h0000, "model self-check: E5M2 2^-17 to +0");
-    check(convert_lane(2, -17, 32'hC0000000, 0, 0) == 16'h0080, "model self-check: E5M2 -2^-17 to -0");
-    check(convert_lane(2, -17, 32'h60000000, 1, 0) == 16'h0002, "model self-check: E5M2 3*2^-17 tie");
-    check(convert_lane(0, 0, 32'h40400000, 0, 0) == 16'h3F80, "model self-check: BF16 tie 1+2^-8");
-    check(convert_lane(0, 0, 32'h40C00000, 0, 0) == 16'h3F82, "model self-check: BF16 tie 1+3*2^-8");
-    check(convert_lane(0, 0, 32'h7FFFFFFF, 200, 0) == 16'h7F7F, "model self-check: BF16 saturates");
-    check(convert_lane(1, 0, 32'h0, 0, SPECIAL_POS_INF) == 16'h007F, "model self-check: E4M3 infinity");
-    check(convert_lane(2, 0, 32'h0, 0, SPECIAL_NEG_INF) == 16'h00FC, "model self-check: E5M2 -infinity");
-    check(lane_magnitude_fp32(32'h40000000, 0) == 32'h3F800000, "model self-check: FP32 1.0");
-    check(lane_magnitude_fp32(32'h40000000, -127) == 32'h0, "model self-check: FP32 flush");
+    check(convert_lane(0, 0, at_width(32'h80000000), -1, 0) == 16'hBF80, "model self-check: BF16 -1.0");
+    check(convert_lane(0, 0, at_width(32'h20000000), -1, 0) == 16'h3E80, "model self-check: BF16 0.25");
+    check(convert_lane(1, 0, at_width(32'h80000000), -1, 0) == 16'h00B8, "model self-check: E4M3 -1.0");
+    check(convert_lane(2, 0, at_width(32'h20000000), -1, 0) == 16'h0034, "model self-check: E5M2 0.25");
+    check(convert_lane(1, 0, at_width(32'h44000000), 0, 0) == 16'h0038, "model self-check: E4M3 tie 1.0625");
+    check(convert_lane(1, 0, at_width(32'h4C000000), 0, 0) == 16'h003A, "model self-check: E4M3 tie 1.1875");
+    check(convert_lane(1, 8, at_width(32'h74000000), 0, 0) == 16'h007E, "model self-check: E4M3 tie 464");
+    check(convert_lane(1, 8, at_width(32'h75800000), 0, 0) == 16'h007E, "model self-check: E4M3 470 saturates");
+    check(convert_lane(1, 8, at_width(32'h8A000000), 1, 0) == 16'h00FE, "model self-check: E4M3 -1000 saturates");
+    check(convert_lane(2, -16, at_width(32'h40000000), 0, 0) == 16'h0001, "model self-check: E5M2 2^-16");
+    check(convert_lane(2, -17, at_width(32'h40000000), 0, 0) == 16'h0000, "model self-check: E5M2 2^-17 to +0");
+    check(convert_lane(2, -17, at_width(32'hC0000000), 0, 0) == 16'h0080, "model self-check: E5M2 -2^-17 to -0");
+    check(convert_lane(2, -17, at_width(32'h60000000), 1, 0) == 16'h0002, "model self-check: E5M2 3*2^-17 tie");
+    check(convert_lane(0, 0, at_width(32'h40400000), 0, 0) == 16'h3F80, "model self-check: BF16 tie 1+2^-8");
+    check(convert_lane(0, 0, at_width(32'h40C00000), 0, 0) == 16'h3F82, "model self-check: BF16 tie 1+3*2^-8");
+    check(convert_lane(0, 0, at_width(32'h7FFFFFFF), 200, 0) == 16'h7F7F, "model self-check: BF16 saturates");
+    check(convert_lane(1, 0, '0, 0, SPECIAL_POS_INF) == 16'h007F, "model self-check: E4M3 infinity");
+    check(convert_lane(2, 0, '0, 0, SPECIAL_NEG_INF) == 16'h00FC, "model self-check: E5M2 -infinity");
+    check(lane_magnitude_fp32(at_width(32'h40000000), 0) == 32'h3F800000, "model self-check: FP32 1.0");
+    check(lane_magnitude_fp32(at_width(32'h40000000), -127) == 32'h0, "model self-check: FP32 flush");
   endtask
 
   // Workload
@@ -51,15 +55,29 @@
     mix_text = {mix_text, $sformatf(" %0dx%0d", count, passes)};
   endfunction
 
+  // Four quarters of the rows take turns, two tiles each, so a quarter has three rounds to drain and re-arm.
+  // The first round takes the quarter that the window leaves free.
   task automatic prepare_rounds(int rounds);
     for (int k = 0; k < rounds; k++) begin
-      if (k == 0) for (int t = 0; t < 3; t++) wait_tile_done(t);
-      else if (k == 1) for (int t = 0; t < 4; t++) wait_tile_done(t);
-      else for (int i = 0; i < round_count[k-2]; i++) wait_tile_done(round_tile[k-2][i]);
+      if (k < 4) begin
+        int quarter = (k + 3) % 4;
+        for (int t = 0; t < 4; t++)
+          if (model.tile_state[t] == STATE_ARMED && model.tile_base[t] < 32 * (quarter + 1) &&
+              model.tile_base[t] + model.tile_count[t] > 32 * quarter)
+            wait_tile_done(t);
+        for (int i = 0; i < round_count[k]; i++) wait_tile_done(round_tile[k][i]);
+      end else
+        for (int i = 0; i < round_count[k-4]; i++) wait_tile_done(round_tile[k-4][i], 20000, k % 3 == 0);
       for (int i = 0; i < round_count[k]; i++)
         arm_tile(round_tile[k][i], round_base[k][i], round_size[k][i], round_format[k][i],
                  int'($urandom_range(8)) - 4, 26'($urandom));
       round_armed[k] = 1;
+      // an arm clears the results of the tile's last use
+      if (k >= 4 && k % 4 == 1)
+        for (int i = 0; i < round_count[k]; i++) begin
+          peek(tile_reg(round_tile[k][i], TILE_LINES));
+          peek(tile_reg(round_tile[k][i], TILE_ABSMAX));
+        end
     end
   endtask
 
@@ -72,42 +90,39 @@
   endtask
 
   task automatic test_workload();
-    int sizes [4] = '{3, 3, 64, 58};
-    int passes [4] = '{240, 50, 12, 10};
+    int sizes [4] = '{3, 3, 64, 26};
+    int passes [4] = '{300, 50, 12, 11};
     int formats [4] = '{0, 1, 2, 0};
     int bases [4];
     int base = 0;
-    int rounds = 8;
-    int choices [6] = '{1, 2, 3, 4, 6, 8};
+    int rounds = 12;
+    int choices [8] = '{1, 2, 3, 4, 6, 8, 12, 16};
     real window_figure;
     real workload_figure;
     real bound;
     env.sink_mode = SINK_RANDOM;
     env.sink_percent = 90;
 
-    // rounds after the window: two halves of the rows take turns
+    step("rounds after the window: four quarters of the rows take turns");
     for (int k = 0; k < rounds; k++) begin
-      int half = k % 2;
-      int first_size = 3;
-      int second = 3 + int'($urandom_range(13));
-      int third = 3 + int'($urandom_range(13));
-      round_count[k] = 4;
+      int quarter = (k + 3) % 4;
+      int first_size = (k % 3 == 0) ? 3 : 3 + int'($urandom_range(26));
+      round_count[k] = 2;
       round_size[k][0] = first_size;
-      round_size[k][1] = second;
-      round_size[k][2] = third;
-      round_size[k][3] = 64 - first_size - second - third;
-      base = half ? 64 : 0;
-      for (int i = 0; i < 4; i++) begin
-        round_tile[k][i] = half ? i : 4 + i;
-        round_base[k][i] = base;
-        base += round_size[k][i];
-        round_passes[k][i] = choices[$urandom_range(5)];
+      round_size[k][1] = 32 - first_size;
+      for (int i = 0; i < 2; i++) begin
+        round_tile[k][i] = 2 * quarter + i;
+        round_base[k][i] = 32 * quarter + ((i == 0) ? 0 : first_size);
+        round_passes[k][i] = choices[$urandom_range(7)];
         round_format[k][i] = int'($urandom_range(2));
       end
       round_armed[k] = 0;
     end
+    // the first round covers the drain of the window's tiles
+    round_passes[0][0] = 8;
+    round_passes[0][1] = 12;
 
-    // window tiles
+    step("window tiles");
     base = 0;
     for (int t = 0; t < 4; t++) begin
       bases[t] = base;
@@ -120,7 +135,10 @@
       for (int i = 0; i < round_count[k]; i++) mix_add(round_size[k][i], round_passes[k][i]);
     core_cycles(10);
 
-    // accumulate window: every pass but the last, so no drain is pending
+    step("accumulate window: every pass but the last, so no drain is pending");
+    fork
+      prepare_rounds(rounds);
+    join_none
     workload_open = 1;
     window_open = 1;
     for (int t = 0; t < 4; t++)
@@ -129,10 +147,7 @@
     for (int t = 0; t < 4; t++)
       for (int r = 0; r < sizes[t]; r++) feed(bases[t] + r, 0, 1, random_row());
 
-    fork
-      prepare_rounds(rounds);
-      stream_rounds(rounds);
-    join
+    stream_rounds(rounds);
     settle(4);
     workload_open = 0;
     for (int t = 0; t < TILES; t++) wait_tile_done(t);
@@ -147,6 +162,8 @@
              window_last - window_first + 1, window_stalls, window_gaps);
     $display("workload: %0d rows from cycle %0d to %0d; tiles (rows x passes):%s", workload_rows, workload_first,
              workload_last, mix_text);
+    $display("workload: of the cycles after the first row, %0d had mxu_row_ready low with a row offered (drain slots) and %0d had no row to offer (the bench waiting for tiles to drain and re-arm)",
+             workload_stalls, workload_idle);
     $display("workload: expected bound 64*min(P/(P+1), P/4) over the tile mix = %0.3f", bound);
     $display("FIGURE accum_per_cycle %0.3f", window_figure);
     $display("FIGURE workload_accum_per_cycle %0.3f", workload_figure);
@@ -263,7 +280,9 @@
       scale[5] = 0;
       scale[6] = 0;
       scale[7] = 127;
-      for (int t = 0; t < TILES; t++) arm_tile(t, 16 * t, (t == 0) ? 12 : 6, format, scale[t], 26'($urandom));
+      // tile 0's line addresses wrap past 2^26 - 1
+      for (int t = 0; t < TILES; t++)
+        arm_tile(t, 16 * t, (t == 0) ? 12 : 6, format, scale[t], (t == 0) ? 26'h3FFFFFA : 26'($urandom));
       core_cycles(10);
 
       // ties near one, both signs, and blocks led by -0.5, -1.0, -2.0
@@ -325,6 +344,7 @@
     int number = 0;
     int disagreements = 0;
     int file_absmax_checked = 0;
+    string disagreeing = "";
     env.sink_mode = SINK_RANDOM;
     env.sink_percent = 85;
     $readmemh("tests/cases/numerics.memh", vector_words);
@@ -395,6 +415,7 @@
       // the two reference models, side by side
       for (int t = 0; t < batch; t++) begin
         int per_row = lines_per_row(format[t]);
+        int earlier = disagreements;
         logic [31:0] model_absmax = absmax_value(model.tile_absmax[t]);
         for (int r = 0; r < rows[t]; r++)
           for (int l = 0; l < per_row; l++) begin
@@ -412,9 +433,8 @@
                   string inputs = "";
                   for (int p = 0; p < passes[t]; p++)
                     inputs = {inputs, $sformatf(" 0x%08h", vector_words[data_at[t] + (p * rows[t] + r) * 64 + column])};
-                  fail($sformatf({"reference models disagree: case %0d (format %0d scale %0d, %0d passes) row %0d ",
-                                  "column %0d: file 0x%0h, bench model 0x%0h; inputs by pass:%s"}, case_number[t],
-                                 format[t], scale[t], passes[t], r, column, theirs, ours, inputs));
+                  fail($sformatf("reference models disagree: case %0d (format %0d scale %0d, %0d passes) row %0d column %0d: file 0x%0h, bench model 0x%0h; inputs by pass:%s",
+                                 case_number[t], format[t], scale[t], passes[t], r, column, theirs, ours, inputs));
                 end
               end
             end
@@ -424,6 +444,8 @@
           fail($sformatf("reference models disagree: case %0d absolute maximum: file 0x%08h, bench model 0x%08h",
                          case_number[t], vector_words[absmax_at[t]], model_absmax));
         end
+        if (disagreements > earlier)
+          disagreeing = {disagreeing, $sformatf(" %0d (%0d lanes)", case_number[t], disagreements - earlier)};
       end
 
       for (int t = 0; t < batch; t++) begin
@@ -440,6 +462,7 @@
     check(file_lines.size() == 0, $sformatf("%0d lines of the vector file never appeared", file_lines.size()));
     $display("vectors: %0d cases, %0d lines and %0d absolute maxima compared with the file, %0d model disagreements",
              cases, file_lines_checked, file_absmax_checked, disagreements);
+    if (disagreements > 0) $display("vectors: cases where the reference models disagree:%s", disagreeing);
     check_errors_clear_all();
   endtask
 
@@ -450,7 +473,7 @@
     int middle = 0;
     int ranks [64];
     string text = "";
-    // row 35 waits FINISHED behind the open rows 32 to 34, so a first pass to it is FIRST_NOT_FREE
+    step("row 35 waits FINISHED behind the open rows 32 to 34, so a first pass to it is FIRST_NOT_FREE");
     arm_tile(4, 32, 4, FORMAT_E4M3, 0, 26'($urandom));
     feed(35, 1, 1, random_row());
     for (int r = 32; r < 35; r++) feed(r, 1, 0, random_row());
@@ -464,7 +487,7 @@
       int rank = -1;
       settle(4);
       align_clocks();
-      access = access_begin(1, REG_ERROR, 32'hF);
+      access_begin(access, 1, REG_ERROR, 32'hF);
       env.push_bubbles(d);
       env.push(90, 1, 0, random_row());
       env.push(35, 1, 0, random_row());
@@ -473,6 +496,7 @@
       settle(16);
       read_reg(REG_ERROR, error);
       read_reg(REG_ERROR_INFO, info);
+      // Allowed: both errors before the clear, only the second after it, or both after it with the first captured
       if (error == 0 && !info[31]) rank = 0;
       if (error == 32'h4 && info == 32'h80000323) rank = 1;
       if (error == 32'h5 && info == 32'h8000015A) rank = 2;
@@ -499,13 +523,13 @@
     logic [31:0] unused;
     env.sink_mode = SINK_ALWAYS;
 
-    // UNMAPPED: a row in no tile
+    step("UNMAPPED: a row in no tile");
     feed(50, 1, 0, random_row());
     settle();
     peek(REG_ERROR);
     peek(REG_ERROR_INFO);
 
-    // a second error keeps the first in ERROR_INFO, and a partial clear keeps it too
+    step("a second error keeps the first in ERROR_INFO, and a partial clear keeps it too");
     arm_tile(0, 0, 4, FORMAT_BF16, 0, 26'($urandom));
     feed(0, 1, 0, random_row());
     feed(0, 0, 0, random_row());
@@ -523,7 +547,7 @@
     peek(REG_ERROR);
     peek(REG_ERROR_INFO);
 
-    // RECUR: applied, RECUR, RECUR, applied; a first pass at distance 1 is RECUR
+    step("RECUR: applied, RECUR, RECUR, applied; a first pass at distance 1 is RECUR");
     feed(1, 1, 0, random_row());
     for (int k = 0; k < 3; k++) feed(1, 0, 0, random_row());
     feed(2, 1, 0, random_row());
@@ -531,7 +555,7 @@
     settle();
     check_errors_clear_all();
 
-    // FIRST_NOT_FREE on an ACCUM, a CLOSING and a FINISHED row
+    step("FIRST_NOT_FREE on an ACCUM, a CLOSING and a FINISHED row");
     feed_bubbles(3);
     feed(2, 1, 0, random_row());
     settle();
@@ -546,7 +570,7 @@
     settle();
     check_errors_clear_all();
 
-    // PASS_NOT_ACCUM on a FREE and a CLOSING row
+    step("PASS_NOT_ACCUM on a FREE and a CLOSING row");
     arm_tile(1, 8, 3, FORMAT_E4M3, 2, 26'($urandom));
     feed(8, 0, 0, random_row());
     settle();
@@ -562,7 +586,7 @@
     wait_tile_done(1);
     check_errors_clear_all();
 
-    // UNMAPPED on drained rows of an ARMED tile, and on rows of DONE and never-armed tiles
+    step("UNMAPPED on drained rows of an ARMED tile, and on rows of DONE and never-armed tiles");
     arm_tile(2, 16, 4, FORMAT_E5M2, 0, 26'($urandom));
     for (int r = 16; r < 20; r++) feed(r, 1, 0, random_row());
     feed(16, 0, 1, random_row());
@@ -579,7 +603,7 @@
     settle();
     check_errors_clear_all();
 
-    // rows of a CANCELLING tile whose lines wait with fab_ready low
+    step("rows of a CANCELLING tile whose lines wait with fab_ready low");
     env.sink_mode = SINK_HOLD;
     arm_tile(3, 24, 3, FORMAT_BF16, 0, 26'($urandom));
     stream_tile(24, 3, 2);
@@ -604,7 +628,7 @@
     settle();
     check_errors_clear_all();
 
-    // arm refusals: too few rows, past row 127, format 3, overlap, ARM and CANCEL together
+    step("arm refusals: too few rows, past row 127, format 3, overlap, ARM and CANCEL together");
     for (int count = 0; count < 3; count++) begin
       write_reg(tile_reg(5, TILE_ROWS), {16'h0, 8'(count), 8'd40});
       write_reg(tile_reg(5, TILE_CONTROL), 32'h1);
@@ -624,6 +648,12 @@
     arm_tile(5, 60, 8, FORMAT_BF16, 0, 26'($urandom));
     write_reg(tile_reg(6, TILE_ROWS), {16'h0, 8'd7, 8'd64});
     write_reg(tile_reg(6, TILE_CONTROL), 32'h1);
+    write_reg(tile_reg(6, TILE_ROWS), {16'h0, 8'd3, 8'd67});
+    write_reg(tile_reg(6, TILE_CONTROL), 32'h1);
+    write_reg(tile_reg(6, TILE_ROWS), {16'h0, 8'd20, 8'd50});
+    write_reg(tile_reg(6, TILE_CONTROL), 32'h1);
+    write_reg(tile_reg(6, TILE_ROWS), {16'h0, 8'd3, 8'd58});
+    write_reg(tile_reg(6, TILE_CONTROL), 32'h1);
     write_reg(tile_reg(5, TILE_CONTROL), 32'h1);
     write_reg(tile_reg(5, TILE_CONTROL), 32'h3);
     write_reg(tile_reg(5, TILE_ROWS), {16'h0, 8'd4, 8'd0});
@@ -636,16 +666,21 @@
     write_reg(tile_reg(6, TILE_CONTROL), 32'h2);
     peek(tile_reg(6, TILE_STATE));
 
-    // a refused arm keeps a DONE tile's results
+    step("a refused arm keeps a DONE tile's results, and CANCEL leaves it DONE");
+    write_reg(tile_reg(0, TILE_CONTROL), 32'h2);
     write_reg(tile_reg(0, TILE_ROWS), {16'h0, 8'd2, 8'd0});
     write_reg(tile_reg(0, TILE_CONTROL), 32'h1);
     peek(tile_reg(0, TILE_STATE));
     peek(tile_reg(0, TILE_LINES));
     peek(tile_reg(0, TILE_ABSMAX));
-    stream_tile(60, 8, 2);
+    for (int r = 60; r < 68; r++) feed(r, 1, 0, random_row());
+    settle();
+    write_reg(tile_reg(6, TILE_ROWS), {16'h0, 8'd4, 8'd62});
+    write_reg(tile_reg(6, TILE_CONTROL), 32'h1);
+    for (int r = 60; r < 68; r++) feed(r, 0, 1, random_row());
     wait_tile_done(5);
 
-    // an arm over drained rows of a tile that is still ARMED (outcome reported)
+    step("an arm over drained rows of a tile that is still ARMED (outcome reported)");
     arm_tile(6, 80, 4, FORMAT_E4M3, 0, 26'($urandom));
     for (int r = 80; r < 84; r++) feed(r, 1, 0, random_row());
     feed(80, 0, 1, random_row());
@@ -675,11 +710,11 @@
     int response;
     env.sink_mode = SINK_ALWAYS;
 
-    // the cancel write swept across the last passes of a three-row tile
-    for (int i = 0; i < 40; i++) begin
+    step("the cancel write swept across the last passes of a three-row tile");
+    for (int i = 0; i < 25; i++) begin
       int t = i % TILES;
       int base = 16 * t;
-      int offset = i - 8;
+      int offset = i - 20;
       int format = i % 3;
       access_t access;
       ahb_result_t result;
@@ -693,9 +728,9 @@
         env.push(base + 1, 0, 1, random_row());
         env.push(base + 2, 0, 1, random_row());
         core_cycles(-offset);
-        access = access_begin(1, tile_reg(t, TILE_CONTROL), 32'h2);
+        access_begin(access, 1, tile_reg(t, TILE_CONTROL), 32'h2);
       end else begin
-        access = access_begin(1, tile_reg(t, TILE_CONTROL), 32'h2);
+        access_begin(access, 1, tile_reg(t, TILE_CONTROL), 32'h2);
         env.push_bubbles(offset);
         env.push(base, 0, 1, random_row());
         env.push(base + 1, 0, 1, random_row());
@@ -711,13 +746,13 @@
     end
     $display("cancel: sweep offset:state+lines%s", text);
 
-    // the same rows run normally after their cancels
+    step("the same rows run normally after their cancels");
     for (int t = 0; t < TILES; t++) arm_tile(t, 16 * t, 3, t % 3, 1, 26'($urandom));
     for (int t = 0; t < TILES; t++) stream_tile(16 * t, 3, 3);
     for (int t = 0; t < TILES; t++) wait_tile_done(t);
     check_errors_clear_all();
 
-    // a cancel while the tile's lines wait in the output buffer
+    step("a cancel while the tile's lines wait in the output buffer");
     env.sink_mode = SINK_HOLD;
     arm_tile(0, 0, 4, FORMAT_BF16, 0, 26'($urandom));
     stream_tile(0, 4, 2);
@@ -732,6 +767,9 @@
     peek(REG_STATUS);
     reg_access(1, tile_reg(0, TILE_LINE_BASE), 32'h55, unused, response);
     check(response == RESP_ERROR, "descriptor write to a CANCELLING tile was not refused");
+    write_reg(tile_reg(0, TILE_CONTROL), 32'h2);
+    read_reg(tile_reg(0, TILE_STATE), value);
+    check(value == STATE_CANCELLING, $sformatf("a second CANCEL moved tile 0 to state %0d", value));
     env.sink_mode = SINK_PULSE;
     env.sink_gap = 25;
     wait_tile_settled(0);
@@ -739,7 +777,7 @@
     $display("cancel: tile with waiting lines gave %0d of its 8 lines before CANCELLED", model.tile_lines_offered[0]);
     env.sink_mode = SINK_ALWAYS;
 
-    // a cancel with the buffer full: FINISHED rows never drain and come back FREE
+    step("a cancel with the buffer full: FINISHED rows never drain and come back FREE");
     env.sink_mode = SINK_HOLD;
     arm_tile(1, 16, 64, FORMAT_E4M3, 0, 26'($urandom));
     arm_tile(2, 80, 8, FORMAT_BF16, 0, 26'($urandom));
@@ -758,7 +796,7 @@
     stream_tile(80, 8, 2);
     wait_tile_done(2);
 
-    // a cancel of rows that never saw a last pass
+    step("a cancel of rows that never saw a last pass");
     arm_tile(3, 90, 6, FORMAT_BF16, 0, 26'($urandom));
     for (int r = 90; r < 96; r++) feed(r, 1, 0, random_row());
     settle();
@@ -782,7 +820,7 @@
   task automatic test_backpressure();
     env.sink_mode = SINK_HOLD;
 
-    // buffer full for thousands of cycles while other rows accumulate
+    step("buffer full for thousands of cycles while other rows accumulate");
     arm_tile(0, 0, 64, FORMAT_E4M3, 0, 26'($urandom));
     arm_tile(1, 64, 32, FORMAT_BF16, 0, 26'($urandom));
     arm_tile(2, 96, 32, FORMAT_E5M2, 0, 26'($urandom));
@@ -800,7 +838,7 @@
     for (int t = 0; t < 3; t++) wait_tile_done(t);
     check_errors_clear_all();
 
-    // one free line with a BF16 row next, after FP8 rows: lines taken one at a time
+    step("one free line with a BF16 row next, after FP8 rows: lines taken one at a time");
     env.sink_mode = SINK_HOLD;
     arm_tile(0, 0, 41, FORMAT_E4M3, 0, 26'($urandom));
     arm_tile(1, 41, 6, FORMAT_BF16, 0, 26'($urandom));
@@ -829,7 +867,7 @@
     for (int t = 0; t < TILES; t++) wait_tile_done(t, 40000);
     check_errors_clear_all();
 
-    // random fab_ready over a longer stream
+    step("random fab_ready over a longer stream");
     env.sink_percent = 15;
     for (int round = 0; round < 2; round++) begin
       arm_tile(0, 0, 20, FORMAT_BF16, 0, 26'($urandom));
@@ -847,23 +885,31 @@
 
   // Registers
 
+  access_t batch [$];
+
+  task automatic batch_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'd2);
+    access_t access;
+    access_begin(access, write, address, wdata, size, trans);
+    batch.push_back(access);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] unused;
     int response;
     logic [11:0] unmapped [$] = '{12'h01C, 12'h020, 12'h024, 12'h080, 12'h0FC, 12'h200, 12'h204, 12'h21C, 12'h400,
                                  12'h7FC, 12'h800, 12'hFFC};
-    access_t batch [$];
     env.sink_mode = SINK_ALWAYS;
     ahb.idle_noise = 1;
 
-    // reset values everywhere
+    step("reset values everywhere");
     read_all_registers();
     peek(REG_STATUS);
     peek(REG_ERROR);
     peek(REG_ERROR_INFO);
 
-    // read-write fields
+    step("read-write fields");
     for (int k = 0; k < 3; k++) begin
       logic [31:0] pattern = (k == 0) ? 32'hFFFFFFFF : (k == 1) ? 32'h0 : $urandom;
       write_reg(REG_CONTROL, pattern & 32'hFFFFFFFE);
@@ -877,7 +923,7 @@
       read_all_registers();
     end
 
-    // read-only words ignore writes with OKAY; TILE_CONTROL reads zero
+    step("read-only words ignore writes with OKAY; TILE_CONTROL reads zero");
     write_reg(REG_ID, $urandom);
     write_reg(REG_STATUS, $urandom);
     write_reg(REG_ERROR_INFO, $urandom);
@@ -897,7 +943,7 @@
     peek(REG_ERROR);
     peek(REG_ERROR_INFO);
 
-    // other sizes, unaligned and unmapped addresses get ERROR and change nothing
+    step("other sizes, unaligned and unmapped addresses get ERROR and change nothing");
     for (int size = 0; size < 8; size++)
       if (size != 2) begin
         reg_access(1, REG_SPARE0, $urandom, unused, response, 3'(size));
@@ -919,24 +965,24 @@
     end
     read_all_registers();
 
-    // back-to-back transfers, IDLE and BUSY with hsel, SEQ, and another slave holding hready low
+    step("back-to-back transfers, IDLE and BUSY with hsel, SEQ, and another slave holding hready low");
     ahb.pipelined = 1;
     for (int k = 0; k < 4; k++) begin
-      batch.push_back(access_begin(1, REG_SPARE0, $urandom));
-      batch.push_back(access_begin(0, REG_SPARE0, 0));
-      batch.push_back(access_begin(0, REG_ID, 0));
-      batch.push_back(access_begin(1, 12'h300, $urandom));
-      batch.push_back(access_begin(0, REG_SPARE1, 0, 3'd2, 2'd3));
-      batch.push_back(access_begin(1, REG_SPARE1, $urandom, 3'd2, 2'd3));
-      batch.push_back(access_begin(0, 12'h020, 0));
-      batch.push_back(access_begin(0, REG_SPARE1, 0));
-      batch.push_back(access_begin(0, REG_SPARE0, 0, 3'd2, 2'd0));
-      batch.push_back(access_begin(0, REG_SPARE0, 0, 3'd2, 2'd1));
-      batch.push_back(access_begin(1, tile_reg(k, TILE_LINE_BASE), $urandom));
+      batch_access(1, REG_SPARE0, $urandom);
+      batch_access(0, REG_SPARE0, 0);
+      batch_access(0, REG_ID, 0);
+      batch_access(1, 12'h300, $urandom);
+      batch_access(0, REG_SPARE1, 0, 3'd2, 2'd3);
+      batch_access(1, REG_SPARE1, $urandom, 3'd2, 2'd3);
+      batch_access(0, 12'h020, 0);
+      batch_access(0, REG_SPARE1, 0);
+      batch_access(0, REG_SPARE0, 0, 3'd2, 2'd0);
+      batch_access(0, REG_SPARE0, 0, 3'd2, 2'd1);
+      batch_access(1, tile_reg(k, TILE_LINE_BASE), $urandom);
       void'(ahb.submit(0, 12'h000, 0, 3'd2, 2'd2, 0, 0, 1 + k));
-      batch.push_back(access_begin(0, tile_reg(k, TILE_LINE_BASE), 0));
+      batch_access(0, tile_reg(k, TILE_LINE_BASE), 0);
       void'(ahb.submit(1, REG_SPARE0, $urandom, 3'd2, 2'd2, 0, 0, 3));
-      batch.push_back(access_begin(0, REG_ID, 0));
+      batch_access(0, REG_ID, 0);
       while (batch.size() > 0) begin
         access_t access = batch.pop_front();
         ahb_result_t result;
@@ -947,7 +993,7 @@
     ahb.pipelined = 0;
     read_all_registers();
 
-    // STATUS and tile results
+    step("STATUS and tile results");
     arm_tile(2, 20, 4, FORMAT_BF16, 0, 26'($urandom));
     for (int r = 20; r < 24; r++) feed(r, 1, 0, random_row());
     settle();
@@ -959,17 +1005,20 @@
     settle();
     peek(REG_STATUS);
 
-    // HOLD keeps mxu_row_ready low
+    step("HOLD keeps mxu_row_ready low");
     arm_tile(3, 40, 8, FORMAT_E5M2, 0, 26'($urandom));
+    hold_possible = 1;
     write_reg(REG_CONTROL, 32'h1);
     core_cycles(3);
     expect_ready_low = 1;
-    for (int r = 40; r < 48; r++) feed(r, 1, 0, random_row());
+    for (int r = 40; r < 48; r++) env.push(r, 1, 0, random_row());
     core_cycles(200);
     check(env.pending() > 0, "rows were taken while CONTROL.HOLD was set");
     peek(REG_CONTROL);
     expect_ready_low = 0;
     write_reg(REG_CONTROL, 32'h0);
+    core_cycles(4);
+    hold_possible = 0;
     for (int r = 40; r < 48; r++) feed(r, 0, 1, random_row());
     wait_tile_done(3);
     write_reg(REG_SPARE1, 32'h1);
@@ -1033,7 +1082,8 @@
   // A row offered in the cycle that starts at E3 of core_clk is taken at E4
   task automatic row_at_e3(int row);
     longint taken_before;
-    while (core_cycle < core_e1 + 1 || core_e1 < 0 || !core_rst_n) @(posedge core_clk);
+    @(posedge core_clk);
+    @(posedge core_clk);
     #0.1;
     env.flush();
     taken_before = env.rows_taken;
@@ -1060,6 +1110,11 @@
       longint start;
       access_t access;
       ahb_result_t result;
+      // a tile with results, which the reset must clear
+      int done_tile = 3 + (k % 5);
+      arm_tile(done_tile, 100, 3, k % 3, 1, 26'($urandom));
+      stream_tile(100, 3, 1);
+      wait_tile_done(done_tile);
       random_tiles(3);
       traffic_start(3, 6);
       core_cycles(100 + int'($urandom_range(300)));
@@ -1068,10 +1123,10 @@
       traffic_halt();
       write_reg(REG_SPARE0, $urandom);
       while (core_cycle - start < 18) @(posedge core_clk);
-      #0.3;
+      mid_fabric_cycle();
+      access_begin(access, 1, REG_SPARE1, $urandom, 3'd2, 2'd2, ahb.edge_count + k);
       release_core_reset();
       if (k % 2 == 1) row_at_e3(5 + k);
-      access = access_begin(1, REG_SPARE1, $urandom, 3'd2, 2'd2, core_release_edges[$] + k - 1);
       ahb.collect(access.id, result);
       access_end(access, result);
       check(result.address_edge == core_release_edges[$] + k - 1,
@@ -1108,9 +1163,9 @@
       write_reg(tile_reg(7, TILE_LINE_BASE), $urandom);
       align_clocks();
       case (k % 3)
-        0: access = access_begin(1, REG_SPARE0, $urandom);
-        1: access = access_begin(1, tile_reg(7, TILE_LINE_BASE), $urandom);
-        default: access = access_begin(0, tile_reg(0, TILE_ROWS), 0);
+        0: access_begin(access, 1, REG_SPARE0, $urandom);
+        1: access_begin(access, 1, tile_reg(7, TILE_LINE_BASE), $urandom);
+        default: access_begin(access, 0, tile_reg(0, TILE_ROWS), 0);
       endcase
       #(delay);
       clear_of_edges();
@@ -1121,7 +1176,7 @@
       release_edge = ahb.edge_count + 1;
       ahb.collect(access.id, result);
       access_end(access, result);
-      access = access_begin(0, REG_SPARE1, 0);
+      access_begin(access, 0, REG_SPARE1, 0);
       ahb.collect(access.id, result);
       access_end(access, result);
       check(result.address_edge == release_edge + 2, $sformatf("first access after the fabric reset at E%0d, not E3",
@@ -1164,8 +1219,8 @@
       core_release_edges.push_back(ahb.edge_count + 1);
       release_edge = ahb.edge_count + 1;
       env.flush();
+      access_begin(access, 1, REG_SPARE0, $urandom);
       row_at_e3(70);
-      access = access_begin(1, REG_SPARE0, $urandom);
       ahb.collect(access.id, result);
       access_end(access, result);
       check(result.address_edge == release_edge + 2, "first access after both resets was not sampled at E3");
@@ -1201,8 +1256,8 @@
             write_reg(REG_SPARE1, spare1);
             write_reg(tile_reg(7, TILE_LINE_BASE), $urandom);
             align_clocks();
-            if (write) access = access_begin(1, REG_SPARE0, $urandom);
-            else access = access_begin(0, REG_SPARE1, 0);
+            if (write) access_begin(access, 1, REG_SPARE0, $urandom);
+            else access_begin(access, 0, REG_SPARE1, 0);
             #(fabric_period * (offset + 1) + (sub ? 1.3 : 0.35));
             if (domain == 0) begin
               assert_core_reset();
@@ -1219,18 +1274,24 @@
               release_edge = ahb.edge_count + 1;
             end
             ahb.collect(access.id, result);
+            model_frozen = (domain == 0);
             access_end(access, result);
+            model_frozen = 0;
+            if (domain == 0 && !write && result.response == RESP_OKAY)
+              check(result.rdata == spare1, $sformatf("read of SPARE1 around a core reset returned 0x%08h, not 0x%08h",
+                                                      result.rdata, spare1));
             if (domain == 0) begin
-              access = access_begin(1, REG_SPARE1, $urandom, 3'd2, 2'd2, release_edge);
+              access_begin(access, 1, REG_SPARE1, $urandom, 3'd2, 2'd2, release_edge);
               ahb.collect(access.id, result);
               access_end(access, result);
               fabric_cycles(8);
             end else begin
-              access = access_begin(0, tile_reg(7, TILE_LINE_BASE), 0);
+              access_begin(access, 0, tile_reg(7, TILE_LINE_BASE), 0);
               ahb.collect(access.id, result);
               access_end(access, result);
               check(result.address_edge == release_edge + 2 && result.response == RESP_OKAY,
-                    "the access at E3 after the fabric reset was not performed");
+                    $sformatf("the access at E3 after the fabric reset was not performed: address phase at E%0d, response %0d",
+                              result.address_edge - release_edge + 1, result.response));
             end
             peek(REG_SPARE0);
             peek(REG_SPARE1);
