@@ -69,7 +69,7 @@ module acc_ahb_slave (
     write <= ahb_hwrite;
   end
 
-  // Data phase; the write data is valid while it is stretched
+  // Data phase, with the write data valid while it is stretched
   assign start = state == START;
   assign start_addr = address;
   assign start_write = write;
@@ -136,6 +136,11 @@ module acc_ahb_slave (
     end
   end
 
-  error_response_shape: assert property (@(posedge clk) disable iff (!rst_n) state != ERROR || (ahb_hresp && !ahb_hreadyout));
+  // Checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (state != ERROR || (ahb_hresp && !ahb_hreadyout));
+    end
+  end
 
 endmodule

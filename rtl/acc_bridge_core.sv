@@ -117,6 +117,11 @@ module acc_bridge_core (
     response_error <= access_error;
   end
 
-  acknowledge_follows_state: assert property (@(posedge clk) disable iff (!rst_n) acknowledge == (state == ANSWER));
+  // Checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (acknowledge == (state == ANSWER));
+    end
+  end
 
 endmodule

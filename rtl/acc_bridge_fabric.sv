@@ -9,6 +9,7 @@ module acc_bridge_fabric (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic scan_mode,
 
   // Core reset after its synchronizer, asynchronous here
   input  logic core_rst_n,
@@ -42,10 +43,13 @@ module acc_bridge_fabric (
     .q(acknowledge_sync)
   );
 
-  acc_sync u_core_ready_sync (
+  // A core reset must turn an access waiting for its acknowledge into ERROR at
+  // the next edge, so this copy of it falls at once and rises two edges late.
+  acc_reset_sync u_core_ready_sync (
     .clk(clk),
-    .d(core_rst_n),
-    .q(core_ready)
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_sync(core_ready)
   );
 
   // Set once the acknowledge has been low since the reset
@@ -86,6 +90,11 @@ module acc_bridge_fabric (
     request_wdata <= start_wdata;
   end
 
-  launch_from_idle: assert property (@(posedge clk) disable iff (!rst_n) !(launch && finish));
+  // Checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(launch && finish));
+    end
+  end
 
 endmodule

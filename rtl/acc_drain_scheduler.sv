@@ -1,12 +1,10 @@
 // Drain scheduler
-// Each tile keeps a window of the rows that still belong to it: an arm opens it
-// over the tile's rows, every drain moves its start up by one row, and the end of
-// a cancel closes it. Tiles drain one at a time in the order they were armed. The
-// head tile is chosen and its next row and tag are looked up over the two cycles
-// ahead, and a drain is made ready once that row is finished, the readout has a
-// credit and four cycles have passed since the last drain. A ready drain waits for the next free slot. The tag port
-// also carries the cancel markers, sent when a cancelled tile has no update in
-// flight and no drain waiting.
+// Tiles drain one at a time in the order they were armed, each in row order, and
+// every tile keeps the window of rows that still belong to it. The head tile's next
+// row and tag are looked up two cycles ahead, and a drain is made ready once that
+// row is finished, the readout has a credit and four cycles have passed since the
+// last drain. A ready drain waits for a free slot, and cancel markers share the tag
+// port once a cancelled tile has nothing in flight.
 module acc_drain_scheduler
   import acc_pkg::*;
 (
@@ -151,15 +149,14 @@ module acc_drain_scheduler
   end
 
   // Oldest drainable tile
-  always_comb begin
-    for (int tile = 0; tile < TILES; tile++) begin
-      head[tile] = drainable[tile];
-      for (int other = 0; other < TILES; other++) begin
-        if (drainable[other] && older[other][tile]) begin
-          head[tile] = 1'b0;
-        end
-      end
+  for (genvar tile = 0; tile < TILES; tile++) begin : gen_head
+    logic [TILES-1:0] earlier;
+
+    for (genvar other = 0; other < TILES; other++) begin : gen_other
+      assign earlier[other] = older[other][tile];
     end
+
+    assign head[tile] = drainable[tile] && !(|(drainable & earlier));
   end
 
   always_comb begin
@@ -300,8 +297,13 @@ module acc_drain_scheduler
   assign tag_addr = candidate_addr;
   assign tag_last = candidate_last;
 
-  drain_spacing: assert property (@(posedge clk) disable iff (!rst_n) !drain_ready || gap == 2'd0);
-  marker_pending: assert property (@(posedge clk) disable iff (!rst_n) !free_valid || cancel_pending[free_tile]);
-  head_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (head & (head - 1'b1)) == '0);
+  // Checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!drain_ready || gap == 2'd0);
+      assert (!free_valid || cancel_pending[free_tile]);
+      assert ((head & (head - 1'b1)) == '0);
+    end
+  end
 
 endmodule

@@ -27,6 +27,7 @@ module acc_registers
   output logic [TILES-1:0][1:0] tile_format,
   output logic [TILES-1:0][TILE_SCALE_BITS-1:0] tile_scale,
   output logic [TILES-1:0][LINE_ADDR_BITS-1:0] tile_line_base,
+  output logic arm_select,
   output logic arm_valid,
   output logic cancel_valid,
   output logic [TILE_BITS-1:0] event_tile,
@@ -148,6 +149,7 @@ module acc_registers
   assign arm_valid = arm_request && arm_allowed;
   assign cancel_valid = cancel_request && tile_state[tile] == TILE_ARMED;
   assign event_tile = tile;
+  assign arm_select = access_wdata[0];
 
   // Descriptors are frozen while the tile is active
   assign descriptor_write = tile_write && word <= WORD_LINE_BASE;
@@ -283,7 +285,6 @@ module acc_registers
     assign tile_lines[index] = lines;
     assign tile_absmax[index] = absmax;
 
-    tile_state_legal: assert property (@(posedge clk) disable iff (!rst_n) tile_state[index] <= TILE_CANCELLED);
   end
 
   // Control
@@ -388,6 +389,14 @@ module acc_registers
     end
   end
 
-  error_kind_legal: assert property (@(posedge clk) disable iff (!rst_n) !error_valid || (error_kind >= ERROR_UNMAPPED && error_kind <= ERROR_PASS_NOT_ACCUM));
+  // Checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int index = 0; index < TILES; index++) begin
+        assert (tile_state[index] <= TILE_CANCELLED);
+      end
+      assert (!error_valid || (error_kind >= ERROR_UNMAPPED && error_kind <= ERROR_PASS_NOT_ACCUM));
+    end
+  end
 
 endmodule

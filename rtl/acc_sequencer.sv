@@ -1,12 +1,11 @@
 // Row sequencer
 // Each row taken from the matrix unit is checked in cycle 1 against its row state
-// and tile, then either sent to the four banks as an update or dropped with an
-// error. A tile's rows that still belong to it always form one window (drains go
-// in row order and a cancel frees the rest at once). Each row also keeps whether
-// it takes a first or a later pass now, and its tile's rounding bit, so the check
-// ahead of the long wires to the banks is one 128:1 select and a few gates. Accepted
-// updates are followed until they commit at the end of cycle 7, and the drain
-// scheduler uses the free slots to read finished rows out.
+// and tile, then sent to the four banks as an update or dropped with an error.
+// Every row keeps whether it takes a first or a later pass now, so the check ahead
+// of the long wires to the banks is one 128:1 select and a few gates. The rows
+// still in a tile always form one window, because drains go in row order and a
+// cancel frees the rest at once. Accepted updates are followed until they commit
+// at the end of cycle 7.
 module acc_sequencer
   import acc_pkg::*;
 (
@@ -49,6 +48,7 @@ module acc_sequencer
   input  logic [TILES-1:0][TILE_SCALE_BITS-1:0] tile_scale,
   input  logic [TILES-1:0][LINE_ADDR_BITS-1:0] tile_line_base,
   input  logic perform,
+  input  logic arm_select,
   input  logic arm_valid,
   input  logic cancel_valid,
   input  logic [TILE_BITS-1:0] event_tile,
@@ -69,8 +69,7 @@ module acc_sequencer
   logic [ROWS-1:0] row_takes_later;
   logic [ROWS-1:0] row_round;
   logic [ROWS-1:0] row_finished;
-  logic [ROWS-1:0] in_range;
-  logic [ROWS-1:0] in_window;
+  logic [ROWS-1:0] in_mask;
   logic round_clk;
 
   // Live rows of each tile, from window_next up to window_end
@@ -102,10 +101,10 @@ module acc_sequencer
   logic free_valid;
   logic [TILE_BITS-1:0] free_tile;
   logic [TILE_BITS-1:0] window_tile;
-  logic [ROW_BITS:0] window_low;
-  logic [ROW_BITS:0] window_high;
+  logic [ROW_BITS:0] mask_low;
+  logic [ROW_BITS:0] mask_high;
 
-  // Tile of the row for commit tracking and error kinds only; the bank path uses
+  // Tile of the row, for commit tracking and error kinds only. The bank path uses
   // the row bits below. A row lies in the window of at most one armed tile.
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
@@ -231,25 +230,17 @@ module acc_sequencer
     .tag_last(tag_last)
   );
 
-  // Rows of an arm
-  for (genvar row = 0; row < ROWS; row++) begin : gen_range
-    if (row == ROWS - 1) begin : gen_last
-      assign in_range[row] = (ROW_BITS + 1)'(row) < range_end;
-    end else begin : gen_other
-      assign in_range[row] = ROW_BITS'(row) >= range_base && (ROW_BITS + 1)'(row) < range_end;
-    end
-  end
-
-  // Rows left in the window of the tile being cancelled or freed
+  // One row mask serves the arm range and the window of the tile being
+  // cancelled or freed, because the three never meet in one cycle.
   assign window_tile = perform ? event_tile : free_tile;
-  assign window_low = window_next[window_tile];
-  assign window_high = window_end[window_tile];
+  assign mask_low = perform && arm_select ? {1'b0, range_base} : window_next[window_tile];
+  assign mask_high = perform && arm_select ? range_end : window_end[window_tile];
 
-  for (genvar row = 0; row < ROWS; row++) begin : gen_window
+  for (genvar row = 0; row < ROWS; row++) begin : gen_mask
     if (row == ROWS - 1) begin : gen_last
-      assign in_window[row] = (ROW_BITS + 1)'(row) < window_high;
+      assign in_mask[row] = (ROW_BITS + 1)'(row) < mask_high;
     end else begin : gen_other
-      assign in_window[row] = (ROW_BITS + 1)'(row) >= window_low && (ROW_BITS + 1)'(row) < window_high;
+      assign in_mask[row] = (ROW_BITS + 1)'(row) >= mask_low && (ROW_BITS + 1)'(row) < mask_high;
     end
   end
 
@@ -270,7 +261,7 @@ module acc_sequencer
     assign update_hit = accept && row_addr == ROW_BITS'(row);
     assign commit_hit = commit_valid && commit_row == ROW_BITS'(row);
     assign drain_hit = drain_issue && drain_row == ROW_BITS'(row);
-    assign arm_hit = arm_valid && in_range[row];
+    assign arm_hit = arm_valid && in_mask[row];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -279,7 +270,7 @@ module acc_sequencer
         row_state[row] <= row_last ? ROW_CLOSING : ROW_ACCUM;
       end else if (commit_hit) begin
         row_state[row] <= ROW_FINISHED;
-      end else if (drain_hit || (free_valid && in_window[row])) begin
+      end else if (drain_hit || (free_valid && in_mask[row])) begin
         row_state[row] <= ROW_FREE;
       end
     end
@@ -289,7 +280,7 @@ module acc_sequencer
       if (!rst_n) begin
         row_takes_first[row] <= 1'b0;
         row_takes_later[row] <= 1'b0;
-      end else if (cancel_valid && in_window[row]) begin
+      end else if (cancel_valid && in_mask[row]) begin
         row_takes_first[row] <= 1'b0;
         row_takes_later[row] <= 1'b0;
       end else if (arm_hit) begin
@@ -319,12 +310,17 @@ module acc_sequencer
     end
   end
 
-  drain_in_free_slot: assert property (@(posedge clk) disable iff (!rst_n) !(drn_valid && upd_valid && !upd_first));
-  drain_of_finished_row: assert property (@(posedge clk) disable iff (!rst_n) !drain_issue || row_finished[drain_row]);
-  commit_of_closing_row: assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || row_state[commit_row] == ROW_CLOSING);
-  one_tile_hit: assert property (@(posedge clk) disable iff (!rst_n) (tile_hit & (tile_hit - 1'b1)) == '0);
-  takes_only_mapped: assert property (@(posedge clk) disable iff (!rst_n) !row_valid || !hit_takes || hit_mapped);
-  takes_follows_state: assert property (@(posedge clk) disable iff (!rst_n) !row_valid || !hit_takes || row_state[row_addr] == (row_first ? ROW_FREE : ROW_ACCUM));
-  release_without_update: assert property (@(posedge clk) disable iff (!rst_n) !free_valid || !tile_in_flight[free_tile]);
+  // Checks
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(drn_valid && upd_valid && !upd_first));
+      assert (!drain_issue || row_finished[drain_row]);
+      assert (!commit_valid || row_state[commit_row] == ROW_CLOSING);
+      assert ((tile_hit & (tile_hit - 1'b1)) == '0);
+      assert (!row_valid || !hit_takes || hit_mapped);
+      assert (!row_valid || !hit_takes || row_state[row_addr] == (row_first ? ROW_FREE : ROW_ACCUM));
+      assert (!free_valid || !tile_in_flight[free_tile]);
+    end
+  end
 
 endmodule

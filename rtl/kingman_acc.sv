@@ -95,6 +95,7 @@ module kingman_acc
   logic [TILES-1:0][1:0] tile_format;
   logic [TILES-1:0][TILE_SCALE_BITS-1:0] tile_scale;
   logic [TILES-1:0][LINE_ADDR_BITS-1:0] tile_line_base;
+  logic arm_select;
   logic arm_valid;
   logic cancel_valid;
   logic [TILE_BITS-1:0] event_tile;
@@ -197,6 +198,7 @@ module kingman_acc
     .tile_scale(tile_scale),
     .tile_line_base(tile_line_base),
     .perform(access),
+    .arm_select(arm_select),
     .arm_valid(arm_valid),
     .cancel_valid(cancel_valid),
     .event_tile(event_tile),
@@ -227,6 +229,7 @@ module kingman_acc
     .tile_format(tile_format),
     .tile_scale(tile_scale),
     .tile_line_base(tile_line_base),
+    .arm_select(arm_select),
     .arm_valid(arm_valid),
     .cancel_valid(cancel_valid),
     .event_tile(event_tile),
@@ -270,6 +273,7 @@ module kingman_acc
     .clk(fabric_clk),
     .rst_n(fabric_reset_n),
     .scan_en(scan_en),
+    .scan_mode(scan_mode),
     .core_rst_n(core_reset_n),
     .core_ready(core_ready),
     .start(start),
