@@ -40,6 +40,7 @@ module acc_ahb_master (
   int reset_edges = 0;
   bit pipelined = 0;
   bit idle_noise = 0;
+  bit reset_bypass = 0;
   real drive_delay = 0.4;
 
   request_t address_phase;
@@ -118,10 +119,10 @@ module acc_ahb_master (
     ->finished;
   endfunction
 
-  // A new address phase may be sampled from E3 after the fabric reset
+  // A new address phase may be sampled from E3 after the fabric reset, or from E1 in scan_mode
   function automatic bit may_start(request_t request);
-    return rst_n && reset_edges == 0 && (edge_count + 1 >= release_edge + 2) && (edge_count + 1 >= request.not_before) &&
-           (pipelined || !data_valid || !request.select);
+    return rst_n && (reset_bypass || (reset_edges == 0 && edge_count + 1 >= release_edge + 2)) &&
+           (edge_count + 1 >= request.not_before) && (pipelined || !data_valid || !request.select);
   endfunction
 
   function automatic void drive_address();
@@ -179,7 +180,7 @@ module acc_ahb_master (
         release_edge = edge_count;
         reset_edges = 0;
       end
-      if (edge_count < release_edge + 2)
+      if (edge_count < release_edge + 2 && !reset_bypass)
         check(readyout_now && !resp_now, $sformatf("hreadyout %0d hresp %0d at E%0d of fabric_clk", readyout_now,
                                                    resp_now, edge_count - release_edge + 1));
 

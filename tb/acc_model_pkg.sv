@@ -35,6 +35,7 @@ package acc_model_pkg;
     longint tile_all_taken [TILES];
     longint tile_pending_since [TILES];
     bit tile_sealed [TILES];
+    bit tile_rows_left [TILES];
     absmax_t tile_absmax [TILES];
     logic [31:0] tile_lines_reg [TILES];
     logic [31:0] tile_absmax_reg [TILES];
@@ -91,6 +92,7 @@ package acc_model_pkg;
         tile_all_taken[t] = -1;
         tile_pending_since[t] = -1;
         tile_sealed[t] = 0;
+        tile_rows_left[t] = 0;
         tile_lines_reg[t] = 0;
         tile_absmax_reg[t] = 0;
         tile_next_row[t] = 0;
@@ -310,9 +312,12 @@ package acc_model_pkg;
           if (row_state[r] == ROW_IS_CLOSED) result = EXPECT_EITHER;
           else return EXPECT_ERROR;
         end
+        // A drained row has left its ARMED tile, and a cancelled tile's rows leave it a few cycles after the cancel
         for (int u = 0; u < TILES; u++)
           if (u != t && (tile_state[u] == STATE_ARMED || tile_state[u] == STATE_CANCELLING) &&
-              r >= tile_base[u] && r < tile_base[u] + tile_count[u])
+              r >= tile_base[u] && r < tile_base[u] + tile_count[u] &&
+              !(tile_state[u] == STATE_ARMED && row_state[r] == ROW_IS_DRAINED && row_tile[r] < 0) &&
+              !(tile_state[u] == STATE_CANCELLING && tile_rows_left[u]))
             result = EXPECT_EITHER;
       end
       return result;
@@ -337,6 +342,7 @@ package acc_model_pkg;
       tile_all_taken[t] = -1;
       tile_pending_since[t] = -1;
       tile_sealed[t] = 0;
+      tile_rows_left[t] = 0;
       tile_absmax[t] = '0;
       tile_lines_reg[t] = 0;
       tile_absmax_reg[t] = 0;
@@ -375,6 +381,8 @@ package acc_model_pkg;
       check(allowed, $sformatf("TILE_STATE of tile %0d reads 0x%08h, model state %0d (lines %0d of %0d taken)", t,
                                value, tile_state[t], tile_lines_taken[t], tile_lines_offered[t]));
       if (!allowed) return;
+      // the read was performed a whole AHB round trip after the cancel, when every update of the tile was written
+      if (state == STATE_CANCELLING) tile_rows_left[t] = 1;
       if (state == STATE_DONE && tile_state[t] != STATE_DONE) begin
         tile_state[t] = STATE_DONE;
         tile_lines_reg[t] = 32'(tile_lines_taken[t]);

@@ -158,7 +158,7 @@ module kingman_acc_tb;
     core_cycle++;
     last_core_edge = $realtime;
     env.core_cycle = core_cycle;
-    if (core_rst_n && core_e1 > 0) check(scan_out == 0, $sformatf("scan_out 0x%06h in functional operation", scan_out));
+    if (core_rst_n && core_e1 > 0 && !scan_mode) check(scan_out == 0, $sformatf("scan_out 0x%06h in functional operation", scan_out));
     if (!core_rst_n) begin
       core_reset_edges++;
       if (mxu_row_ready) fail("mxu_row_ready high while core_rst_n is asserted");
@@ -177,7 +177,7 @@ module kingman_acc_tb;
         core_e1 = core_cycle;
         core_reset_edges = 0;
       end
-      if (core_cycle - core_e1 < 3)
+      if (core_cycle - core_e1 < 3 && !scan_mode)
         check(!mxu_row_ready, $sformatf("mxu_row_ready high at E%0d after core_rst_n rose", core_cycle - core_e1 + 1));
       if (expect_ready_low) check(!mxu_row_ready, "mxu_row_ready high while CONTROL.HOLD is set");
       // Drains are four cycles apart and each takes at most one cycle of mxu_row_ready

@@ -517,6 +517,77 @@
     check_errors_clear_all();
   endtask
 
+  // Arm tile a over rows first to first + count - 1 and expect the given response
+  task automatic arm_over(int a, int first, int count, int expected, string what);
+    logic [31:0] unused;
+    int response;
+    write_reg(tile_reg(a, TILE_ROWS), {16'h0, 8'(count), 1'b0, 7'(first)});
+    reg_access(1, tile_reg(a, TILE_CONTROL), 32'h1, unused, response);
+    check(response == expected, $sformatf("arm of tile %0d over rows %0d to %0d (%s): %s", a, first, first + count - 1,
+                                          what, response == RESP_OKAY ? "OKAY" : "ERROR"));
+  endtask
+
+  // Every tile in turn owns rows base to base + 5 while another tile is armed around and across them
+  task automatic overlap_sweep();
+    env.sink_mode = SINK_ALWAYS;
+    for (int v = 0; v < TILES; v++) begin
+      int a = (v + 1) % TILES;
+      int base = 10 + 13 * v;
+      int count = 6;
+      int open = (v % 3 == 1) ? count : 0;
+      int drained = (v % 3 == 2) ? 2 : 0;
+      int lo;
+      step($sformatf("arms over the rows of ARMED tile %0d (%0s rows)", v,
+                     open > 0 ? "open" : drained > 0 ? "two drained" : "free"));
+      arm_tile(v, base, count, v % 3, 0, 26'($urandom));
+      for (int r = 0; r < open; r++) feed(base + r, 1, 0, random_row());
+      for (int r = 0; r < drained; r++) feed(base + r, 1, 1, random_row());
+      settle(4);
+      while (drained > 0 && model.row_state[base + drained - 1] != ROW_IS_DRAINED) @(posedge core_clk);
+      write_reg(tile_reg(a, TILE_FORMAT), 32'h1);
+      // rows lo to base + count - 1 still belong to tile v
+      lo = base + drained;
+      arm_over(a, lo + 1, 3, RESP_ERROR, "inside");
+      arm_over(a, lo, base + count - lo, RESP_ERROR, "the same rows");
+      arm_over(a, lo - 2, 3, RESP_ERROR, "across the first row");
+      arm_over(a, lo - 2, 4, RESP_ERROR, "across the base");
+      arm_over(a, base + count - 1, 3, RESP_ERROR, "across the last row");
+      arm_over(a, base + count - 2, 4, RESP_ERROR, "across the end");
+      arm_over(a, lo - 1, base + count - lo + 2, RESP_ERROR, "covering");
+      peek(tile_reg(a, TILE_STATE));
+      peek(tile_reg(v, TILE_STATE));
+      peek(REG_STATUS);
+      arm_over(a, lo - 3, 3, RESP_OKAY, "just below");
+      write_reg(tile_reg(a, TILE_CONTROL), 32'h2);
+      wait_tile_settled(a);
+      arm_over(a, base + count, 3, RESP_OKAY, "just above");
+      write_reg(tile_reg(a, TILE_CONTROL), 32'h2);
+      wait_tile_settled(a);
+      for (int r = drained; r < count; r++) feed(base + r, open == 0, 1, random_row());
+      wait_tile_done(v);
+    end
+
+    step("an arm over the rows of a CANCELLING tile whose lines wait on fab_");
+    env.sink_mode = SINK_HOLD;
+    arm_tile(2, 40, 8, FORMAT_BF16, 0, 26'($urandom));
+    stream_tile(40, 4, 2);
+    for (int r = 44; r < 48; r++) feed(r, 1, 0, random_row());
+    while (!(fab_valid && fab_tile == 2)) @(posedge core_clk);
+    core_cycles(40);
+    write_reg(tile_reg(2, TILE_CONTROL), 32'h2);
+    peek(tile_reg(2, TILE_STATE));
+    check(model.tile_state[2] == STATE_CANCELLING, "tile 2 with its lines waiting did not read CANCELLING");
+    write_reg(tile_reg(5, TILE_FORMAT), 32'h2);
+    // rows 40 to 43 wait in the output buffer, so the arm takes only rows that never drained
+    arm_over(5, 45, 6, RESP_OKAY, "across the end of a CANCELLING tile, whose rows have left it");
+    peek(tile_reg(2, TILE_STATE));
+    write_reg(tile_reg(5, TILE_CONTROL), 32'h2);
+    env.sink_mode = SINK_ALWAYS;
+    wait_tile_settled(2);
+    wait_tile_settled(5);
+    check_errors_clear_all();
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     int response;
@@ -680,7 +751,7 @@
     for (int r = 60; r < 68; r++) feed(r, 0, 1, random_row());
     wait_tile_done(5);
 
-    step("an arm over drained rows of a tile that is still ARMED (outcome reported)");
+    step("an arm over drained rows of a tile that is still ARMED is accepted");
     arm_tile(6, 80, 4, FORMAT_E4M3, 0, 26'($urandom));
     for (int r = 80; r < 84; r++) feed(r, 1, 0, random_row());
     feed(80, 0, 1, random_row());
@@ -690,8 +761,7 @@
     write_reg(tile_reg(7, TILE_ROWS), {16'h0, 8'd3, 8'd79});
     write_reg(tile_reg(7, TILE_FORMAT), 32'h0);
     reg_access(1, tile_reg(7, TILE_CONTROL), 32'h1, unused, response);
-    $display("errors: ARM over rows 79 to 81, two of them drained from the still ARMED tile 6: %s",
-             response == RESP_OKAY ? "OKAY (armed)" : "ERROR (refused)");
+    check(response == RESP_OKAY, "ARM over rows 79 to 81, two of them drained from the still ARMED tile 6, was refused");
     close_open_rows(80, 4);
     if (model.tile_state[7] == STATE_ARMED) close_open_rows(79, 3);
     wait_tile_done(6);
@@ -699,6 +769,7 @@
     check_errors_clear_all();
 
     same_cycle_clear_sweep();
+    overlap_sweep();
   endtask
 
   // Cancel
@@ -1005,6 +1076,20 @@
     settle();
     peek(REG_STATUS);
 
+    step("an arm clears the tile's LINES and ABSMAX, for every tile");
+    for (int t = 0; t < TILES; t++) begin
+      arm_tile(t, 16 * t, 3, t % 3, 0, 26'($urandom));
+      stream_tile(16 * t, 3, 2);
+      wait_tile_done(t);
+      check(model.tile_absmax_reg[t] != 0 && model.tile_lines_reg[t] != 0,
+            $sformatf("tile %0d finished with no results to clear", t));
+      arm_tile(t, 16 * t, 3, (t + 1) % 3, 0, 26'($urandom));
+      peek(tile_reg(t, TILE_LINES));
+      peek(tile_reg(t, TILE_ABSMAX));
+      stream_tile(16 * t, 3, 1);
+      wait_tile_done(t);
+    end
+
     step("HOLD keeps mxu_row_ready low");
     arm_tile(3, 40, 8, FORMAT_E5M2, 0, 26'($urandom));
     hold_possible = 1;
@@ -1106,6 +1191,17 @@
   task automatic test_reset_core();
     env.sink_mode = SINK_RANDOM;
     env.sink_percent = 70;
+    step("every tile DONE with results, then a core reset");
+    for (int t = 0; t < TILES; t++) arm_tile(t, 16 * t, 3, t % 3, 0, 26'($urandom));
+    for (int t = 0; t < TILES; t++) stream_tile(16 * t, 3, 2);
+    for (int t = 0; t < TILES; t++) begin
+      wait_tile_done(t);
+      check(model.tile_absmax_reg[t] != 0, $sformatf("tile %0d finished with ABSMAX zero", t));
+    end
+    core_reset_pulse();
+    fabric_cycles(8);
+    read_all_registers();
+    peek(REG_STATUS);
     for (int k = 1; k <= 8; k++) begin
       longint start;
       access_t access;
@@ -1193,6 +1289,80 @@
     check_errors_clear_all();
   endtask
 
+  // With the synchronizers bypassed the logic runs from E1: a row offered in the cycle that starts at E1 is taken
+  task automatic row_at_e1(int row);
+    longint taken_before;
+    env.flush();
+    taken_before = env.rows_taken;
+    env.push(row, 1, 1, random_row());
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #0.1;
+    check(env.rows_taken == taken_before + 1, "scan_mode: a row offered in the cycle that starts at E1 was not taken at E2");
+  endtask
+
+  task automatic scan_mode_resets();
+    longint start;
+    logic [31:0] unused;
+    int response;
+    step("scan_mode with scan_en low: a core reset during traffic, accesses while it is asserted, a row at E1");
+    settle();
+    clear_of_edges();
+    scan_mode = 1;
+    core_cycles(4);
+    env.sink_mode = SINK_RANDOM;
+    env.sink_percent = 60;
+    random_tiles(2);
+    traffic_start(2, 4);
+    core_cycles(150);
+    assert_core_reset();
+    start = core_cycle;
+    traffic_halt();
+    for (int k = 0; k < 3; k++) begin
+      reg_access(k != 1, (k == 2) ? REG_ID : REG_SPARE0, $urandom, unused, response);
+      check(response == RESP_ERROR, "scan_mode: an AHB access while core_rst_n is asserted did not get ERROR");
+    end
+    while (core_cycle - start < 18) @(posedge core_clk);
+    #0.2;
+    release_core_reset();
+    row_at_e1(9);
+    fabric_cycles(8);
+    read_all_registers();
+    settle();
+    peek(REG_ERROR);
+    peek(REG_ERROR_INFO);
+    write_reg(REG_ERROR, 32'hF);
+
+    step("scan_mode with scan_en low: accesses sampled at E1 after a fabric reset");
+    for (int k = 0; k < 4; k++) begin
+      access_t access;
+      ahb_result_t result;
+      longint release_edge;
+      write_reg(REG_SPARE0, $urandom);
+      clear_of_edges();
+      fabric_rst_n = 0;
+      #(17.0 + 0.7 * k);
+      mid_fabric_cycle();
+      ahb.reset_bypass = 1;
+      fabric_rst_n = 1;
+      release_edge = ahb.edge_count + 1;
+      if (k % 2 == 0) access_begin(access, 1, REG_SPARE0, $urandom);
+      else access_begin(access, 0, REG_SPARE0, 0);
+      ahb.collect(access.id, result);
+      access_end(access, result);
+      ahb.reset_bypass = 0;
+      check(result.address_edge == release_edge && result.response == RESP_OKAY,
+            $sformatf("scan_mode: the access meant for E1 after the fabric reset came at E%0d with response %0d",
+                      result.address_edge - release_edge + 1, result.response));
+      peek(REG_SPARE0);
+    end
+    fabric_cycles(4);
+    clear_of_edges();
+    scan_mode = 0;
+    core_cycles(4);
+    finish_normally();
+  endtask
+
   task automatic test_reset_both();
     for (int k = 0; k < 3; k++) begin
       access_t access;
@@ -1234,6 +1404,7 @@
       write_reg(REG_ERROR, 32'hF);
       finish_normally();
     end
+    scan_mode_resets();
   endtask
 
   task automatic test_reset_ahb();
