@@ -1,9 +1,4 @@
-# Kingman-ACC implementation flow: Yosys synthesis and OpenROAD placement of
-# the bank and readout partitions and of the top, one database per stage.
-#
-# Each stage reruns when the content of its inputs changes (scripts,
-# settings, constraints, RTL and the previous stage's database), as recorded
-# in build/<level>/stamps. File dates play no part.
+# Kingman-ACC synthesis and placement, one database per stage
 
 THREADS ?= 8
 PYTHON ?= python3
@@ -58,6 +53,11 @@ define run_logged
 endef
 
 openroad_run = LEVEL=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+# A stage reruns when the content of its inputs changes (RTL, scripts,
+# settings, constraints and the databases it reads). Each stamp under
+# build/<level>/stamps lists their hashes and is rewritten only when one of
+# them changes, so file dates play no part.
 
 # Synthesis
 define synth_rule
@@ -131,7 +131,9 @@ check-floorplan: place
 # Continuous integration: the bank through global placement, held to its
 # constraints, macro legality and supply connections
 ci-place: $(B)/acc_bank/7_place.odb
-	$(call run_logged,acc_bank,ci_checks,STAGE=7_place $(call openroad_run,acc_bank) flow/ci_checks.tcl)
+	$(call run_logged,acc_bank,ci_func,STAGE=7_place MODE=func $(call openroad_run,acc_bank) flow/ci_checks.tcl)
+	$(call run_logged,acc_bank,ci_shift,STAGE=7_place MODE=shift $(call openroad_run,acc_bank) flow/ci_checks.tcl)
+	@! grep -H "WARNING STA-" $(B)/acc_bank/logs/ci_func.log $(B)/acc_bank/logs/ci_shift.log
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --stage 7_place $(B)/acc_bank/7_place.odb
 
 # Targets kept for the other parts of the project

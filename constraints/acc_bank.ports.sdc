@@ -19,10 +19,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 set outside [at_mean_arrival core_clk]
 
-# Update and drain commands from the sequencer, and the synchronized reset
-set commands [get_ports {upd_* drn_* sr_* core_rst_n}]
+# Update and drain commands from the sequencer
+set commands [get_ports {upd_* drn_* sr_*}]
 set_input_delay {*}$outside -max 700 $commands
 set_input_delay {*}$outside -min 0 $commands
+
+# Synchronized reset from the top, 350 ps after the clock in both partitions
+set_input_delay {*}$outside -max 350 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Block port to the readout
 set_input_delay {*}$outside -max 600 [get_ports blk_ready]
@@ -30,9 +34,9 @@ set_input_delay {*}$outside -min 0 [get_ports blk_ready]
 set_output_delay {*}$outside -max 850 [get_ports {blk_valid blk_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {blk_valid blk_data*}]
 
-# Scan ports
+# Scan ports, with a small budget in both modes
 set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
-set_input_delay {*}$outside -max 700 $scan_inputs
+set_input_delay {*}$outside -max 250 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 700 [get_ports scan_out*]
+set_output_delay {*}$outside -max 250 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -27,13 +27,18 @@ set_input_delay {*}$outside -min 0 $blocks
 set_output_delay {*}$outside -max 650 [get_ports blk*_ready]
 set_output_delay {*}$outside -min 0 [get_ports blk*_ready]
 
-# Tags, credits and tile reports with the sequencer, and the synchronized reset
-set sequencer_inputs [get_ports {tag_* core_rst_n}]
-set_input_delay {*}$outside -max 700 $sequencer_inputs
-set_input_delay {*}$outside -min 0 $sequencer_inputs
+# Tags, credits and tile reports with the sequencer
+set_input_delay {*}$outside -max 700 [get_ports tag_*]
+set_input_delay {*}$outside -min 0 [get_ports tag_*]
 set sequencer_outputs [get_ports {crd_ready done_*}]
 set_output_delay {*}$outside -max 650 $sequencer_outputs
 set_output_delay {*}$outside -min 0 $sequencer_outputs
+
+# Synchronized reset from the top. It also forces fab_valid low through a
+# gate, so it gets 350 ps after the clock (the bank has the same) to leave
+# that path room inside the fabric budget.
+set_input_delay {*}$outside -max 350 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # Fabric line port, passed straight to the top
 set_input_delay {*}$outside -max 625 [get_ports fab_ready]
@@ -42,9 +47,9 @@ set fabric_outputs [get_ports {fab_valid fab_data* fab_addr* fab_tile* fab_last}
 set_output_delay {*}$outside -max 625 $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs
 
-# Scan ports
+# Scan ports, with a small budget in both modes
 set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
-set_input_delay {*}$outside -max 700 $scan_inputs
+set_input_delay {*}$outside -max 250 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 700 [get_ports scan_out*]
+set_output_delay {*}$outside -max 250 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -36,7 +36,8 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports ahb_* -filter "direction ==
 set_output_delay {*}$fabric_outside -max 800 [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric_outside -min 0 [get_ports ahb_* -filter "direction == output"]
 
-# Scan ports: chains 0 to 22 shift on core_clk, chain 23 on fabric_clk
+# Scan ports, with a small budget in both modes: chains 0 to 22 shift on
+# core_clk, chain 23 on fabric_clk
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {
@@ -44,13 +45,13 @@ for {set chain 0} {$chain < 23} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_scan [get_ports [concat {scan_en scan_mode} $core_scan_in]]
-set_input_delay {*}$core_outside -max 700 $core_scan
+set_input_delay {*}$core_outside -max 250 $core_scan
 set_input_delay {*}$core_outside -min 0 $core_scan
-set_output_delay {*}$core_outside -max 700 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max 250 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric_outside -max 700 [get_ports {scan_in[23]}]
+set_input_delay {*}$fabric_outside -max 250 [get_ports {scan_in[23]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$fabric_outside -max 700 [get_ports {scan_out[23]}]
+set_output_delay {*}$fabric_outside -max 250 [get_ports {scan_out[23]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[23]}]
 
 # Resets are asserted asynchronously and released through each domain's

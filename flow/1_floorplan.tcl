@@ -70,9 +70,6 @@ switch $level {
     set core_h [snap [expr {$control_height + max($stack_h, $readout_h)}] $row_height]
   }
 }
-if {[info exists frozen_core]} {
-  lassign $frozen_core core_w core_h
-}
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
 initialize_floorplan -site $site \
@@ -85,9 +82,8 @@ puts [format "Core %.3f x %.3f um, %.1f%% used before repair" $core_w $core_h [e
 
 # Outline for the levels that fit around this one
 set handle [open $build_dir/outline.tcl w]
-puts $handle "set die_width $die_w"
-puts $handle "set die_height $die_h"
-puts $handle "set core_box {$margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]}"
+puts $handle [format "set die_width %.3f" $die_w]
+puts $handle [format "set die_height %.3f" $die_h]
 close $handle
 
 save_stage 1_floorplan

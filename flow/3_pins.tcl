@@ -25,7 +25,7 @@ proc ordered_ports {patterns} {
         lappend group [list [regsub {\\?\[\d+\\?\]$} $name {}] $bit $name]
       }
     }
-    foreach entry [lsort -integer -index 1 [lsort -index 0 $group]] {
+    foreach entry [lsort -index 0 [lsort -integer -index 1 $group]] {
       lappend names [lindex $entry 2]
     }
   }

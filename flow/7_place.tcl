@@ -59,13 +59,16 @@ proc remove_dead_driver {net} {
   }
 }
 
-# Synchronizer flops, which may not end a chain
+# Synchronizer flops, which may not end a chain. Synthesis lists the
+# synchronizer instances one a line, with spaces between the levels.
 set sync_scopes {}
-if {[file exists $build_dir/sync_stages.txt]} {
-  set handle [open $build_dir/sync_stages.txt]
-  set sync_scopes [string trim [read $handle]]
-  close $handle
+set handle [open $build_dir/sync_stages.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend sync_scopes [string map {" " .} [string trim $line]]
+  }
 }
+close $handle
 proc in_synchronizer {inst} {
   global sync_scopes
   set name [regsub -all {\\} [$inst getName] {}]
@@ -102,6 +105,23 @@ foreach {clock ports} $scan_chains {
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set members [lrange $flops $first $last]
 
+    set port [lindex $ports $chain]
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan port pair $port is missing"
+    }
+
+    # The chain ends at whichever of its ends lies nearer its scan_out pin
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    lassign [[lindex $members 0] getLocation] first_x first_y
+    lassign [[lindex $members end] getLocation] last_x last_y
+    if {hypot($first_x - $pin_x, $first_y - $pin_y) < hypot($last_x - $pin_x, $last_y - $pin_y)} {
+      set members [lreverse $members]
+    }
+
     # A synchronizer flop at the end trades places with the nearest flop
     # before it that is not one
     set end [expr {[llength $members] - 1}]
@@ -116,12 +136,6 @@ foreach {clock ports} $scan_chains {
       }
     }
 
-    set port [lindex $ports $chain]
-    set scan_in [$block findBTerm "scan_in\[$port\]"]
-    set scan_out [$block findBTerm "scan_out\[$port\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      error "scan port pair $port is missing"
-    }
     set source [$scan_in getNet]
     foreach flop $members {
       [$flop findITerm SI] connect $source

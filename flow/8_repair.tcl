@@ -6,8 +6,30 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 add_group_margins
 estimate_parasitics -placement
 
-# Slew, capacitance, fanout and long wires in LVT only
-set_dont_use {*_ASAP7_75t_SL *_ASAP7_75t_R}
+# A buffer at every port. buffer_ports leaves out inputs under case analysis
+# (scan_mode), which get one by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  set label [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name input_$label -net_name ${label}_buffered
+}
+
+# Slew, capacitance, fanout and long wires
 repair_design
 estimate_parasitics -placement
 report_worst_slack -max
@@ -15,19 +37,11 @@ report_tns
 
 # Setup repair may use SLVT
 unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-
-# Paths with room to spare go back to RVT to save leakage
-if {$recover_power_percent > 0} {
-  unset_dont_use {*_ASAP7_75t_R}
-  repair_timing -recover_power $recover_power_percent -setup_margin $setup_margin
-  estimate_parasitics -placement
-  report_worst_slack -max
-  report_tns
-}
 
 # Supplies of the cells added in this stage
 global_connect

@@ -6,7 +6,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Supplies of the cells added in this stage
-global_connect
-
 save_stage 9_detail

@@ -7,7 +7,7 @@ read_db $build_dir/$stage.odb
 read_timing_views SS
 set_parasitics_model
 
-# Constraints: every object query must match, in both modes
+# Constraints: every object query must match
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command ci_$command
   proc $command {args} [string map [list COMMAND $command] {
@@ -18,23 +18,22 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     return $found
   }]
 }
-foreach mode {func shift} {
-  if {[catch {read_sdc constraints/$level.$mode.sdc} message]} {
-    lappend failures "constraints ($mode): $message"
-  }
+set mode $::env(MODE)
+if {[catch {read_sdc constraints/$level.$mode.sdc} message]} {
+  lappend failures "constraints ($mode): $message"
+}
 
-  # Endpoints and inputs without constraints, as written for sign-off
-  sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
-  set unconstrained [string trim [sta::redirect_string_end]]
-  if {$mode eq "func" && $unconstrained ne ""} {
-    lappend failures "check_setup ($mode):\n$unconstrained"
-  }
-  if {$mode eq "shift" && $unconstrained ne ""} {
-    # OpenSTA passes no edge through an ASAP7 clock gate whose SE is held at
-    # 1, so the gated registers are unclocked in shift; sign-off times them
-    puts "check_setup (shift), expected for gated registers:\n[string range $unconstrained 0 2000]"
-  }
+# Endpoints and inputs without constraints, as written for sign-off
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks
+set unconstrained [string trim [sta::redirect_string_end]]
+if {$mode eq "func" && $unconstrained ne ""} {
+  lappend failures "check_setup ($mode):\n$unconstrained"
+}
+if {$mode eq "shift"} {
+  # OpenSTA passes no edge through an ASAP7 clock gate whose SE is held at 1,
+  # so the gated registers are unclocked in shift; sign-off times them
+  puts "check_setup (shift), not judged:\n[string range $unconstrained 0 400]"
 }
 
 # Macros: inside the core, on the site grid, apart from each other

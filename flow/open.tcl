@@ -66,9 +66,9 @@ proc read_constraints {{mode func}} {
   if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
     # scan_en only switches between shifts, which run at 10 ns, so its paths
-    # get eight functional cycles here (and seven for hold)
-    set_multicycle_path 8 -setup -from [get_ports scan_en]
-    set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # get that long here, also into the other clock's domain
+    set_max_delay 10000 -from [get_ports scan_en]
+    set_min_delay 0 -from [get_ports scan_en]
   }
 }
 

@@ -4,9 +4,6 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
-# Corner tags follow the Liberty file names
-set corner_conditions {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
-
 proc vt_tag {vt} {
   return [dict get {LVT L RVT R SLVT SL} $vt]
 }
@@ -43,8 +40,9 @@ proc macro_lef {master} {
 # sizes crowd the pins.
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
-# Cells kept out of repair; scan flops and clock gates may still be resized
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DHL* DLL*}
+# Cells kept out of placement and repair; scan flops and clock gates may
+# still be resized. Cells are LVT first, and setup repair frees SLVT.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL}
 
 set site asap7sc7p5t
 set tap_cell_prefix TAPCELL_ASAP7_75t_

@@ -96,7 +96,7 @@ hilomap -singleton -hicell {*}[list $tie_hi_cell H] -locell {*}[list $tie_lo_cel
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # Reports and netlist
-tee -o $out/synth_check.txt check -mapped
+tee -o $out/synth_check.txt check -mapped -assert
 set stat_libs {}
 foreach lib $liberty_files {
   lappend stat_libs -liberty $lib

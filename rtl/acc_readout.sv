@@ -274,7 +274,6 @@ module acc_readout
       .exponent_base  (first_base_q),
       .normal_format  (first_format_q),
       .load_code      (second_valid_q),
-      .code_format    (second_format_q),
       .magnitude      (magnitudes[W*lane +: W]),
       .code           (codes[16*lane +: 16])
     );

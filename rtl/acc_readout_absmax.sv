@@ -146,8 +146,8 @@ module acc_readout_absmax
   assign round_up = guard_q & (sticky_q | significand_q[0]);
   assign sum = {biased_q[7:0], significand_q[22:0]} + 31'(round_up);
 
-  // A value just below 2^-126 that rounds up to it as an FP32 subnormal is kept, since the flush applies to
-  // the rounded result
+  // Rounding keeps 24 bits at every exponent. Just below 2^-126 only a carry out of an all-ones significand
+  // survives the flush, since the flush applies to the rounded value.
   always_comb begin
     if (!nonzero_q) begin
       finite = 31'h0;
@@ -156,7 +156,7 @@ module acc_readout_absmax
     end else if (biased_q >= 11'sd1) begin
       finite = (&sum[30:23]) ? 31'h7F7FFFFF : sum;
     end else if (biased_q == 11'sd0) begin
-      finite = (&significand_q) ? 31'h00800000 : 31'h0;
+      finite = (&significand_q && guard_q) ? 31'h00800000 : 31'h0;
     end else begin
       finite = 31'h0;
     end
@@ -208,14 +208,16 @@ module acc_readout_absmax
   // registers need neither a reset nor a clear.
   logic [30:0]      maximum [TILES];
   logic [TILES-1:0] stale_q;
+  logic             update;
   logic [TILES-1:0] raise;
+
+  assign update = candidate_valid_q && (stale_q[candidate_tile_q] || candidate_q > maximum[candidate_tile_q]);
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     logic        tile_clk;
     logic [30:0] maximum_q;
 
-    assign raise[tile] = candidate_valid_q && candidate_tile_q == TILE_BITS'(tile)
-                      && (stale_q[tile] || candidate_q > maximum_q);
+    assign raise[tile] = update && candidate_tile_q == TILE_BITS'(tile);
 
     acc_clock_gate u_tile_gate (
       .clk         (core_clk),

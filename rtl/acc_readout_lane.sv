@@ -19,7 +19,6 @@ module acc_readout_lane
   input  logic [1:0]           normal_format,
 
   input  logic                 load_code,
-  input  logic [1:0]           code_format,
 
   output logic [ACC_WIDTH-1:0] magnitude,
   output logic [15:0]          code
@@ -97,6 +96,8 @@ module acc_readout_lane
   assign above_d = !below && (biased > signed'({3'b000, largest_field}));
 
   logic       normal_clk;
+  logic       normal_bf16_q;
+  logic       normal_e4m3_q;
   logic [9:0] window_q;
   logic [3:0] shift_q;
   logic [7:0] field_q;
@@ -112,7 +113,10 @@ module acc_readout_lane
     .gated_clk   (normal_clk)
   );
 
+  // Each lane keeps its own copy of the format, to keep a wide fanout off the rounding path
   always_ff @(posedge normal_clk) begin
+    normal_bf16_q <= normal_format == FORMAT_BF16;
+    normal_e4m3_q <= normal_format == FORMAT_E4M3;
     window_q <= window_d;
     shift_q <= shift_d;
     field_q <= biased[7:0];
@@ -132,8 +136,6 @@ module acc_readout_lane
   assign aligned = {shifted[9:1], shifted[0] | |(window_q & lost_mask)};
 
   // Round to nearest even at the format's last fraction bit
-  logic        is_bf16;
-  logic        is_e4m3;
   logic [7:0]  field;
   logic [14:0] operand;
   logic        guard;
@@ -142,16 +144,14 @@ module acc_readout_lane
   logic [14:0] rounded;
   logic        saturate;
 
-  assign is_bf16 = code_format == FORMAT_BF16;
-  assign is_e4m3 = code_format == FORMAT_E4M3;
   assign field = (shift_q != 4'd0) ? 8'd0 : field_q;
 
   always_comb begin
-    if (is_bf16) begin
+    if (normal_bf16_q) begin
       operand = {field, aligned[8:2]};
       guard = aligned[1];
       sticky = aligned[0];
-    end else if (is_e4m3) begin
+    end else if (normal_e4m3_q) begin
       operand = {8'd0, field[3:0], aligned[8:6]};
       guard = aligned[5];
       sticky = |aligned[4:0];
@@ -166,9 +166,9 @@ module acc_readout_lane
   assign rounded = operand + 15'(round_up);
 
   always_comb begin
-    if (is_bf16) begin
+    if (normal_bf16_q) begin
       saturate = above_q | (&rounded[14:7]);
-    end else if (is_e4m3) begin
+    end else if (normal_e4m3_q) begin
       saturate = above_q | rounded[7] | (&rounded[6:0]);
     end else begin
       saturate = above_q | (&rounded[6:2]);
@@ -181,20 +181,20 @@ module acc_readout_lane
   logic        infinite_sign;
   logic [15:0] code_d;
 
-  assign not_a_number = (normal_special_q == SPECIAL_NAN) || (is_e4m3 && normal_special_q != SPECIAL_NONE);
+  assign not_a_number = (normal_special_q == SPECIAL_NAN) || (normal_e4m3_q && normal_special_q != SPECIAL_NONE);
   assign infinite = normal_special_q != SPECIAL_NONE;
   assign infinite_sign = normal_special_q == SPECIAL_NEG_INF;
 
   always_comb begin
     if (not_a_number) begin
-      code_d = is_bf16 ? 16'h7FC0 : 16'h007F;
+      code_d = normal_bf16_q ? 16'h7FC0 : 16'h007F;
     end else if (infinite) begin
-      code_d = is_bf16 ? {infinite_sign, 15'h7F80} : {8'd0, infinite_sign, 7'h7C};
+      code_d = normal_bf16_q ? {infinite_sign, 15'h7F80} : {8'd0, infinite_sign, 7'h7C};
     end else if (!normal_nonzero_q) begin
       code_d = 16'h0000;
-    end else if (is_bf16) begin
+    end else if (normal_bf16_q) begin
       code_d = {normal_sign_q, saturate ? 15'h7F7F : rounded};
-    end else if (is_e4m3) begin
+    end else if (normal_e4m3_q) begin
       code_d = {8'd0, normal_sign_q, saturate ? 7'h7E : rounded[6:0]};
     end else begin
       code_d = {8'd0, normal_sign_q, saturate ? 7'h7B : rounded[6:0]};

@@ -1,9 +1,9 @@
 // Address, tile and last flag of the buffered lines, kept per run of consecutive lines
 //
-// Rows of a tile take consecutive line addresses, so a new entry starts only when a row does not continue the
-// newest one: another tile, an address that does not follow, or a newest entry that holds the tile's last row.
-// The oldest entry describes the next line to be read from the buffer. Eight entries cover every tile number
-// once, which is as many runs as the output can hold, because a tile number is reused only after its report.
+// Rows of a tile drain in order and take consecutive line addresses, so a row of the same tile as the newest entry
+// joins it, and any other row starts a new entry. The oldest entry describes the next line to be read from the
+// buffer. A tile number is reused only after its report, by which time its entry has left, so eight entries are
+// enough and an entry never mixes two uses of a tile.
 module acc_readout_segments
   import acc_pkg::*;
 (
@@ -35,7 +35,6 @@ module acc_readout_segments
   logic [INDEX_BITS-1:0]      tail_q;
   logic [INDEX_BITS:0]        used_q;
   logic [LINE_COUNT_BITS-1:0] offset_q;
-  logic [LINE_ADDR_BITS-1:0]  next_addr_q;
 
   // Append to the newest entry or start a new one
   logic [INDEX_BITS-1:0]      newest;
@@ -44,8 +43,7 @@ module acc_readout_segments
   logic [REMAINING_BITS-1:0]  append_lines;
 
   assign newest = tail_q - 1'b1;
-  assign join_newest = append_valid && used_q != '0 && tile[newest] == append_tile && !last_q[newest]
-                    && append_addr == next_addr_q;
+  assign join_newest = append_valid && used_q != '0 && tile[newest] == append_tile;
   assign push = append_valid && !join_newest;
   assign append_lines = append_two ? 7'd2 : 7'd1;
 
@@ -115,24 +113,12 @@ module acc_readout_segments
     assign tile[entry] = tile_q;
   end
 
-  logic next_clk;
-
-  acc_clock_gate u_next_gate (
-    .clk         (core_clk),
-    .enable      (append_valid),
-    .test_enable (scan_en),
-    .gated_clk   (next_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
-    next_addr_q <= append_addr + LINE_ADDR_BITS'(append_lines);
-  end
-
   // Checks
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       assert (!(push && used_q == (INDEX_BITS+1)'(ENTRIES)));
       assert (!(line_read && used_q == '0));
+      assert (!(join_newest && last_q[newest]));
     end
   end
 

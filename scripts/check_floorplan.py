@@ -158,9 +158,14 @@ class Checker:
             box = macro.getBBox()
             zones.append((macro.getName(), box.xMin() - halo_x, box.yMin() - halo_y,
                           box.xMax() + halo_x, box.yMax() + halo_y))
+        # Global placement still overlaps cells and macros, so before
+        # legalization only the rows are judged
         intruders = Counter()
+        legal = self.stage != "7_place"
+        if not legal:
+            self.notes.append("cells in keep-outs not judged before legalization, rows judged")
         for inst in self.instances():
-            if inst.getMaster().isBlock() or not inst.isPlaced():
+            if not legal or inst.getMaster().isBlock() or not inst.isPlaced():
                 continue
             box = inst.getBBox()
             for name, x0, y0, x1, y1 in zones:
@@ -291,7 +296,7 @@ class Checker:
             self.fail(f"{path} is missing, so chain ends can't be judged")
             return []
         with open(path) as handle:
-            return [line.strip() for line in handle if line.strip()]
+            return [".".join(line.split()) for line in handle if line.strip()]
 
     def check_chains(self):
         scopes = self.synchronizer_scopes()
@@ -393,7 +398,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("databases", nargs="+")
-    parser.add_argument("--stage", default="9_detail", help="stage of the databases, for the record")
+    parser.add_argument("--stage", default="9_detail", help="stage of the databases; cells are placed legally after 7_place")
     parser.add_argument("--set", dest="overrides", action="append", default=[], metavar="LEVEL.NAME=VALUE")
     args = parser.parse_args()
     results = [Checker(path, args.stage, args.overrides).run() for path in args.databases]

@@ -29,17 +29,17 @@ set strap_width {0.12 0.288}
 # Placement
 set place_density 0.60
 
-# Repair
-set setup_margin 0
+# Repair: detailed placement took 1 to 3 ps back from the loop stages, so
+# repair keeps 10 ps in hand
+set setup_margin 10
 set repair_passes 10
-set recover_power_percent 0
 
 # Reports: the three loop stages, by the registers that end them, need 15%
 # of the period of setup slack
 set endpoint_groups {
-  loop_stage_1 {c5_*} 187
-  loop_stage_2 {c6_*} 187
-  loop_stage_3 {wr_* c7_*} 187
+  loop_stage_1 {*.add_*} 187
+  loop_stage_2 {*.norm_*} 187
+  loop_stage_3 {*.write_*} 187
 }
 
 # Routing

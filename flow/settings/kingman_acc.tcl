@@ -32,7 +32,6 @@ set place_density 0.55
 # Repair
 set setup_margin 0
 set repair_passes 10
-set recover_power_percent 0
 
 # Routing
 set min_routing_layer M2
