@@ -137,7 +137,7 @@ ci-place: $(B)/acc_bank/7_place.odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --stage 7_place $(B)/acc_bank/7_place.odb
 
 # Targets kept for the other parts of the project
-# model:
+include model/murphi/model.mk
 # bench:
 # signoff:
 

@@ -22,3 +22,59 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 what = "unread_input"
 names = ["upd_round", "sr_seed", "sr_seed_load"]
 reason = "the rounding-mode bit and the seed pins are used only by the final design's stochastic rounding, which must find them in place"
+
+# Partition port budgets, derived in doc/plan.rst from the floorplan
+
+[[timing.port]]
+name = "upd_*"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "drn_*"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "sr_*"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "blk_ready"
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "blk_valid"
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "blk_data"
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -17,3 +17,66 @@ sdc = ["constraints/acc_readout.shift.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Partition port budgets, derived in doc/plan.rst from the floorplan
+
+[[timing.port]]
+name = "blk*_valid"
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "blk*_data"
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "blk*_ready"
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "tag_*"
+input_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "crd_ready"
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "done_*"
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "fab_*"
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

@@ -35,3 +35,56 @@ lef = "build/acc_readout/acc_readout.lef"
 gds = "build/acc_readout/final.gds"
 lib = { slow = "build/acc_readout/acc_readout_SS.lib", typical = "build/acc_readout/acc_readout_TT.lib", fast = "build/acc_readout/acc_readout_FF.lib" }
 report = "build/signoff/acc_readout/report.json"
+
+# Shift mode keeps the functional port budgets; scan ports and clocks as the SDC gives them
+
+[[timing.port]]
+name = "mxu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.812]
+output_ns = [0.0, 0.812]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 6
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "fabric_clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "fabric_rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
