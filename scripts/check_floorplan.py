@@ -173,12 +173,14 @@ class Checker:
                     intruders[name] += 1
         for name, count in sorted(intruders.items()):
             self.fail(f"{count} cells inside the keep-out of {name}")
+        rows = Counter()
         for row in self.block.getRows():
             box = row.getBBox()
             for name, x0, y0, x1, y1 in zones:
                 if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
-                    self.fail(f"row {row.getName()} enters the keep-out of {name}")
-                    break
+                    rows[name] += 1
+        for name, count in sorted(rows.items()):
+            self.fail(f"{count} rows enter the keep-out of {name}")
 
     def pin_side(self, bterm):
         die = self.block.getDieArea()
