@@ -39,6 +39,16 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - 3,540
      - 55.6%
+   * - P0
+     - ``kingman_acc``
+     - detailed placement
+     - -289.6
+     - -289.6
+     - not run
+     - not run
+     - not run
+     - 2,727
+     - see note
    * - P1
      - ``acc_bank``
      - detailed placement
@@ -58,7 +68,7 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - not run
      - 3,786
-     - 54.9%
+     - 54.8%
    * - P1
      - ``kingman_acc``
      - detailed placement

@@ -32,5 +32,7 @@ The plan's estimates were 22,000 cells a bank and 18,000 for the readout. Per ba
 takes about 450 to 550 cells and the three shifters (incoming alignment, loop alignment and renormalization) about
 900. The bank has over 4,000 flops, and every ASAP7 scan-capable flop has only an inverted output, which adds an
 inverter to most of them. The estimate of 0.15 um2 a cell was close (0.19 um2 measured), but the count of cells
-a lane was about 1.7 times the plan's. Nothing was padded or cut to reach a size. The placed counts follow in
-``runs/README.rst``.
+a lane was about 1.7 times the plan's. Nothing was padded or cut to reach a size.
+
+As placed in run P1 (standard cells without fill and taps), the levels hold 33,548 cells a bank, 28,217 in the
+readout and 18,418 at the top, 180,827 in all. W = 28 stays the nearest accepted width.

@@ -25,13 +25,13 @@ level has a SIGNOFF PASS. The figures below come from commit FIGURES_COMMIT (run
 | Workload throughput with drains | bound 56.7 for the tile mix | 57.96 | `test=workload` |
 | Testbench runs | all pass | 12 of 12 pass | `signoff --only bench` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| Placed WNS at SS, `acc_bank` | no worse than -62 ps | +144 ps | placement run P1 |
-| Loop-stage slack, `acc_bank` | 187 ps each | 211, 198, 217 ps | placement run P1 |
-| Placed WNS at SS, `acc_readout` | no worse than -62 ps | PLACED_READOUT | placement run P1 |
-| Placed WNS at SS, `kingman_acc` | no worse than -62 ps | PLACED_TOP | placement run P1 |
-| Utilization, bank / readout | 51% / 54% | 50.4% / 54.9% | placement run P1 |
-| SLVT share, bank / readout / top | at most 32% | 0.7% / 0.0% / 0.1% | placement run P1 |
-| Cells placed, whole block | about 116,000 | 180,741 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
+| Placed WNS at SS, `acc_bank` | no worse than -62 ps | +144 ps | [run P1](runs/p1_placement.rst) |
+| Loop-stage slack, `acc_bank` | 187 ps each | 211, 198, 217 ps | [run P1](runs/p1_placement.rst) |
+| Placed WNS at SS, `acc_readout` | no worse than -62 ps | +16 ps | [run P1](runs/p1_placement.rst) |
+| Placed WNS at SS, `kingman_acc` | no worse than -62 ps | +13 ps | [run P1](runs/p1_placement.rst) |
+| Utilization, bank / readout | 51% / 54% | 50.4% / 54.8% | [run P1](runs/p1_placement.rst) |
+| SLVT share, bank / readout / top | at most 32% | 0.7% / 0.0% / 0.1% | [run P1](runs/p1_placement.rst) |
+| Cells placed, whole block | about 116,000 | 180,827 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Routing, IR drop, DRC, LVS, hold, sign-off | per level | not run | next milestone |
 
 Closed: the specification, the Murphi models of the row protocol and the bank pipeline, the reference model,
