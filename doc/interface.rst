@@ -9,7 +9,7 @@ over AHB-Lite.
 
 This document gives what is seen at the ports and registers, fully enough to verify the block from. Where two
 requests can meet on one row, macro, buffer or register, it gives the outcome, or says that the order is free.
-All widths assume ``ACC_WIDTH`` = 32 (written W below); ``acc_pkg`` holds the value.
+Widths are given for ``ACC_WIDTH`` (written W below), which ``acc_pkg`` sets to 28.
 
 Clocks and resets
 -----------------
@@ -210,7 +210,7 @@ Each update computes the following, in this order:
 
 The bits dropped by a right shift are truncated in the base design.
 
-Example. A first pass with lane 0 = -1.0 and every other lane 0.25 gives Ei = 0, a0 = -2^30 and ai = 2^28. The
+Example, at W = 32. A first pass with lane 0 = -1.0 and every other lane 0.25 gives Ei = 0, a0 = -2^30 and ai = 2^28. The
 sums have a smallest leading-sign count of 2 (lane 0, which is 111 followed by zeros over 33 bits), so k = 1,
 lane 0 becomes -2^31, the other lanes 2^29, and E' = -1. Lane 0 then reads back as -2^31 times 2^(-1-30) = -1.0.
 
@@ -380,7 +380,7 @@ zero and ignore writes. Writes to read-only words are ignored with OKAY.
    * - 0x000
      - ID
      - RO
-     - 0x4B412001
+     - 0x4B411C01
      - [31:16] 0x4B41, [15:8] ``ACC_WIDTH``, [7:0] revision 1
    * - 0x004
      - CONTROL

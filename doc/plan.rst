@@ -22,17 +22,17 @@ Levels
    * - top
      - ``kingman_acc``
      - 1
-     - 10,000
+     - 10,000 (18,418 placed)
      - none of its own
    * - bank partition
      - ``acc_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 22,000 each
-     - 8 ``fakeregfile_128x64`` for mantissas, 1 for the exponent word
+     - 22,000 each (33,548 placed)
+     - 7 ``fakeregfile_128x64`` for mantissas, 1 for the exponent word
    * - readout partition
      - ``acc_readout``
      - ``u_readout``
-     - 18,000
+     - 18,000 (28,217 placed)
      - 2 ``fakeram7_64x256`` forming the output buffer
 
 The four banks are one hardened layout placed four times, so ``acc_bank`` has no parameter and no bank number.
@@ -41,11 +41,12 @@ Each bank takes the 16 columns 16k to 16k+15 on its ``upd_data`` pins, so nothin
 Sizes
 -----
 
-The mantissa width ``ACC_WIDTH`` (W) is 32 bits, set in ``acc_pkg``. A bank row holds 16 lanes of W bits, which is
-512 bits, so it fills W/4 = 8 macros of 64 bits, two lanes a macro. The ninth macro holds the 42-bit exponent word
-(10-bit exponent and a two-bit special code per lane). Four banks give 36 register-file macros and the output
-buffer two more, 38 in all. At a width of 28 or 36 the bank would need 7 or 9 mantissa macros, and its macro row
-would be re-pitched. The width is chosen once from the placed cell count, and the record is in ``runs/``.
+The mantissa width ``ACC_WIDTH`` (W) is 28 bits, set in ``acc_pkg``. A bank row holds 16 lanes of W bits, which
+is 448 bits, so it fills W/4 = 7 macros of 64 bits, with lanes packed in order across them. The eighth macro holds
+the 42-bit exponent word (10-bit exponent and a two-bit special code per lane). Four banks give 32 register-file
+macros and the output buffer two more, 34 in all. The plan started at W = 32 (38 macros). The width is chosen by
+the cell count, to bring the placed total nearest 116,000, and at every accepted width the block is larger than
+that, so W = 28 was taken (``runs/cell_counts.rst``).
 
 Throughput is one row a cycle, which is 64 accumulations a cycle or 51.2 G a second at 800 MHz, at any width. A
 row can recur every third cycle. The readout takes a drained row in four cycles (16 lanes a cycle), so it writes a
@@ -194,9 +195,9 @@ about 240 by 260 um at the estimated areas (0.15 um2 a cell, to be replaced by t
      - west edge, about 8 um wide, the bank stack's height
      - 2,059 ingress flops, each beside its pin, with their own clock spine
    * - banks
-     - four partitions stacked north (``u_bank0``) to south (``u_bank3``), about 184 by 61 um each, with plain
+     - four partitions stacked north (``u_bank0``) to south (``u_bank3``), about about 240 by 57 um each, with plain
        channels of at most 12 um
-     - lanes in column order from west to east; nine macros in a row along the south edge at about 20 um pitch,
+     - lanes in column order from west to east; eight macros in a row along the south edge at about 30 um pitch,
        pins on their west edge facing the lane pair they serve, the exponent macro in the middle; ``upd_`` and
        ``drn_`` pins west, ``blk_`` pins east
    * - readout
@@ -212,12 +213,17 @@ about 240 by 260 um at the estimated areas (0.15 um2 a cell, to be replaced by t
 bank's 512 bits enter beside it. The ``mxu_`` control bits sit at the south end of the west edge, ``fab_`` and
 ``ahb_`` on the east edge (``ahb_`` at the south end), and clock, reset and scan pins on the south edge.
 
-Area. A ``fakeregfile_128x64`` is 8.36 by 33.6 um (281 um2), so a bank's nine macros take 2,528 um2. With 22,000
+Area. A ``fakeregfile_128x64`` is 8.36 by 33.6 um (281 um2), so the plan's nine macros a bank at W = 32 took 2,528 um2. With 22,000
 cells at 0.15 um2 (3,300 um2) and the bank's 51% utilization in the base, the bank core is about 11,400 um2, or
 184 by 62 um. The final design adds about 8% of logic inside the same outline, which gives 55%. The readout's
 two ``fakeram7_64x256`` are 33.25 by 46.8 um (1,556 um2 each). With 18,000 cells (2,700 um2) at 54% the readout
-core is about 10,800 um2, or 44 by 245 um. These estimates are replaced by the first placement, and the outlines
-are fixed at RTL freeze.
+core is about 10,800 um2, or 44 by 245 um.
+
+The first placement (``runs/p1_placement.rst``) replaced these estimates. A bank holds 4,666 um2 of cells and
+2,247 um2 of macros, so at 51% its core is 239.76 by 57.24 um. We widened the bank rather than making it taller,
+which keeps the stack of four banks at 257 um and the die near-square at 315 by 275 um. The readout holds
+3,786 um2 of cells, and at 54% beside the stack its core is 49.41 by 254.88 um. The outlines are fixed at RTL
+freeze.
 
 Power and layers
 ----------------
@@ -225,7 +231,7 @@ Power and layers
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the top's power mesh, fed over the
 footprints of the chip's power bumps on the M9 straps, because M9 is thin and a point feed overstates the drop.
 The specification allows 2.5% static IR drop per rail. The drops of the levels add, so we give 0.5% to each
-partition and 2.0% to the top, whose mesh carries every partition's current and all 38 macros. Each macro is
+partition and 2.0% to the top, whose mesh carries every partition's current and all 34 macros. Each macro is
 taken as 1.2 mW at full rate.
 
 Vt and utilization
