@@ -145,3 +145,8 @@ clean:
 	rm -rf $(addprefix $(B)/,$(LEVELS)) $(B)/cell_counts.txt $(B)/vt_share.txt
 
 FORCE:
+
+# Icarus four-state check: no control output unknown after reset
+.PHONY: four-state
+four-state:
+	tests/four_state/run.sh

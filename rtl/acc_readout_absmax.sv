@@ -35,7 +35,7 @@ module acc_readout_absmax
   endfunction
 
   // Largest of each four lanes
-  logic [W-1:0] quarter_d [QUARTERS];
+  logic [QUARTERS-1:0][W-1:0] quarter_d;
 
   always_comb begin
     for (int q = 0; q < QUARTERS; q++) begin
@@ -48,7 +48,7 @@ module acc_readout_absmax
 
   logic                 quarter_valid_q;
   logic                 quarter_clk;
-  logic [W-1:0]         quarter_q [QUARTERS];
+  logic [QUARTERS-1:0][W-1:0] quarter_q;
   logic [EXP_BITS-1:0]  quarter_exponent_q;
   logic                 quarter_nan_q;
   logic                 quarter_infinite_q;
