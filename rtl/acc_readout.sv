@@ -370,11 +370,12 @@ module acc_readout
     .done_absmax   (done_absmax)
   );
 
-  // Credits: lines neither filled nor reserved
+  // Credits: a line counts from its tag until the fabric takes it, including while it waits in the macro
+  // output or the fab_ registers, so no more than 64 lines are ever held
   logic [FREE_BITS-1:0] free_q;
   logic [FREE_BITS-1:0] free_d;
 
-  assign free_d = free_q - (drain ? (drain_two ? 7'd2 : 7'd1) : 7'd0) + FREE_BITS'(line_read);
+  assign free_d = free_q - (drain ? (drain_two ? 7'd2 : 7'd1) : 7'd0) + FREE_BITS'(accept_valid);
 
   // Control flops
   always_ff @(posedge core_clk) begin
