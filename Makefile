@@ -150,3 +150,8 @@ FORCE:
 .PHONY: four-state
 four-state:
 	tests/four_state/run.sh
+
+# Global-route congestion of a placed level (LEVEL=acc_bank or acc_readout)
+.PHONY: congestion
+congestion:
+	STAGE=9_detail $(call openroad_run,$(LEVEL)) flow/congestion.tcl

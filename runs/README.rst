@@ -80,6 +80,27 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - 2,878
      - see note
 
+   * - P2
+     - ``acc_readout``
+     - detailed placement, then a trial global route
+     - +2.5
+     - 0
+     - not run
+     - left after the first pass
+     - not run
+     - 3,792
+     - 54.9%
+   * - P2
+     - ``acc_bank``
+     - trial global route on the P1 placement
+     - +143.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,666
+     - 50.4%
+
 The top's utilization of 87% counts the partitions as macros and so says nothing about its own logic, which sits in
 the ingress column and the control strip.
 

@@ -35,4 +35,5 @@ inverter to most of them. The estimate of 0.15 um2 a cell was close (0.19 um2 me
 a lane was about 1.7 times the plan's. Nothing was padded or cut to reach a size.
 
 As placed in run P1 (standard cells without fill and taps), the levels hold 33,548 cells a bank, 28,217 in the
-readout and 18,418 at the top, 180,827 in all. W = 28 stays the nearest accepted width.
+readout and 18,418 at the top, 180,827 in all. W = 28 stays the nearest accepted width. After the readout's credit fix (run P2) the readout holds 28,117
+cells and the block 180,727.

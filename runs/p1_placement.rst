@@ -81,3 +81,21 @@ Clock trees, routing, hold repair, IR drop, flat timing and shift-mode timing re
 the top used were written at placement with ideal clocks. The reported slack is the flow's view with ``scan_en``
 free, not the functional mode with ``scan_en`` held low. The power grid uses stock pitches that have not been
 checked for drop.
+
+P2: readout credit fix and trial global route
+---------------------------------------------
+
+The readout's credit counter returned a line's credit when the line was read from the buffer macro, while it still
+waited in the prefetch and ``fab_`` registers, so 66 lines could be outstanding. The fix holds the credit until the
+fabric takes the line. We placed the readout again (run P2): WNS +2.5 ps, TNS 0, 28,117 cells, 54.9% utilization.
+The top was not placed again, so its figures still rest on the P1 readout abstract.
+
+We then ran ``make congestion`` (``flow/congestion.tcl``: global route with the platform's layer adjustment of
+0.25, routes not saved) on both partitions. The bank routes globally with no overflow::
+
+    Total          1610648        648539           40.27%             0 /  0 /  0
+
+The readout does not: its first pass leaves overflow, and the router was still in its extra iterations when this
+record was written, so the final overflow and the congestion map are open. The readout's main routing load is the
+gather of four 512-bit blocks from the banks' pins on its west edge into 16 lanes at mid height, which is where we
+expect the overflow. This is the next thing to look at before routing.

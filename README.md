@@ -27,11 +27,13 @@ level has a SIGNOFF PASS. The figures below come from commit FIGURES_COMMIT (run
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
 | Placed WNS at SS, `acc_bank` | no worse than -62 ps | +144 ps | [run P1](runs/p1_placement.rst) |
 | Loop-stage slack, `acc_bank` | 187 ps each | 211, 198, 217 ps | [run P1](runs/p1_placement.rst) |
-| Placed WNS at SS, `acc_readout` | no worse than -62 ps | +16 ps | [run P1](runs/p1_placement.rst) |
+| Placed WNS at SS, `acc_readout` | no worse than -62 ps | +2.5 ps | [run P2](runs/p1_placement.rst) |
 | Placed WNS at SS, `kingman_acc` | no worse than -62 ps | +13 ps | [run P1](runs/p1_placement.rst) |
-| Utilization, bank / readout | 51% / 54% | 50.4% / 54.8% | [run P1](runs/p1_placement.rst) |
+| Utilization, bank / readout | 51% / 54% | 50.4% / 54.9% | runs [P1 and P2](runs/p1_placement.rst) |
 | SLVT share, bank / readout / top | at most 32% | 0.7% / 0.0% / 0.1% | [run P1](runs/p1_placement.rst) |
-| Cells placed, whole block | about 116,000 | 180,827 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
+| Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
+| Global-route overflow, bank | none | 0 | [run P2](runs/p1_placement.rst) |
+| Global-route overflow, readout | none | overflow left after the first pass; not finished at landing | [run P2](runs/p1_placement.rst) |
 | Routing, IR drop, DRC, LVS, hold, sign-off | per level | not run | next milestone |
 
 Closed: the specification, the Murphi models of the row protocol and the bank pipeline, the reference model,
