@@ -16,8 +16,10 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 This is the trial netlist. Every level is synthesized and placed at the specification's clock, the testbench
 passes on the RTL, and the flow stops at detailed placement. Nothing is routed yet, so nothing is signed off: no
-level has a SIGNOFF PASS. The figures below come from commit FIGURES_COMMIT (runs named in
-[runs/README.rst](runs/README.rst)).
+level has a SIGNOFF PASS. The testbench figures come from commit c7e951e; the
+mutant score from a CI run on commit 257cbf1 (the RTL then differed only in the readout's credit counter and a
+packed array); placement P1 from commit 4be80b0 and the readout's P2 from c7e951e (runs named in
+[runs/README.rst](runs/README.rst)). The top has not been placed again since P1.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
