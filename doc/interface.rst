@@ -357,7 +357,8 @@ arm is refused with an ERROR response, and nothing changes, when the row count i
 count exceeds 128, the format code is 3, or a row already belongs to a tile in ARMED or CANCELLING state.
 
 Writing CANCEL to an ARMED tile moves it to CANCELLING. Updates to its rows are dropped as UNMAPPED from the next
-cycle. Once the tile's accepted updates have all been written to the banks, its rows return to FREE and leave it,
+cycle, and no further drain of the tile is scheduled. Once the tile's accepted updates have all been written to
+the banks, its rows return to FREE and leave it,
 and a cancel marker follows its drains to the readout. A drain that was already scheduled completes, and its
 lines are written to the fabric. When every earlier line of the tile has been taken by the fabric, the tile
 becomes CANCELLED, with LINES and ABSMAX zero.

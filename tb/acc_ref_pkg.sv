@@ -331,7 +331,7 @@ package acc_ref_pkg;
     return acc.largest;
   endfunction
 
-  // FP32 helpers for stimulus
+  // FP32 stimulus functions
   function automatic logic [31:0] fp32(bit sign, int exponent, int fraction);
     return {sign, 8'(exponent + 127), 23'(fraction)};
   endfunction

@@ -270,7 +270,7 @@ module kingman_acc_tb;
     end
   endfunction
 
-  // Stimulus helpers
+  // Stimulus functions
 
   function automatic void step(string text);
     $display("[%0.1f ns] %s: %s", $realtime, test_name, text);

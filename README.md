@@ -36,7 +36,7 @@ packed array); placement P1 from commit 4be80b0 and the readout's P2 from c7e951
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Global-route overflow, bank | none | 0 | [run P2](runs/p1_placement.rst) |
 | Global-route overflow, readout | none | overflow left after the first pass; not finished at landing | [run P2](runs/p1_placement.rst) |
-| Routing, IR drop, DRC, LVS, hold, sign-off | per level | not run | next milestone |
+| Routing, IR drop, DRC, LVS, hold, sign-off | per level | not run | first full pass, next |
 
 Closed: the specification, the Murphi models of the row protocol and the bank pipeline, the reference model,
 the RTL of every level at full size, the testbench and its mutant score, placed timing within the margin on every
