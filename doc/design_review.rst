@@ -87,7 +87,8 @@ the plan and specification, and the test or run that covers it. Testbench runs a
      - The readout region of 60 by 244 um was only 40% utilized.
      - serious
      - The readout is about 44 um wide at the estimated area, with its lanes at mid height.
-     - the floorplan check on the placed readout and its global-route congestion map
+     - the floorplan check on the placed readout (54.9%, run P2); its global route still leaves overflow, which
+       is open
    * - B2
      - Point feeds on thin M9 at 50 um pitch give 1.7 to 2.7% at the top alone.
      - serious
