@@ -210,6 +210,29 @@ Each update computes the following, in this order:
 
 The bits dropped by a right shift are truncated in the base design.
 
+Stochastic rounding (final design)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final design rounds the one bit that the right shift drops (L = 0 and E < 511) against a pseudo-random bit
+when the update's ROUND bit is set. ROUND is the TILE_FORMAT bit of the row's tile, taken for each of its rows when
+the tile is armed, and reaches the banks as ``upd_round``. With ROUND clear the update is exactly as above.
+
+Every lane of every bank has its own 32-bit Galois LFSR with the feedback mask 0x80200003
+(x^32 + x^22 + x^2 + x + 1). One step is s' = (s >> 1) XOR (0x80200003 if s[0] else 0). The random bit of a lane
+is r = s[0] before the step.
+
+With ROUND set and L = 0 and E < 511, lane i of the result is (t >> 1) + (t[0] AND r), held at 2^(W-1) - 1 if
+it would exceed it, and E' = E + 1. Every other case is rounded as in the base design. Every LFSR steps once for
+each update that is written with ROUND set, whatever its renormalization. Updates with ROUND clear, drains and
+dropped rows do not step it.
+
+Lane i (0 to 15 within a bank) loads (``sr_seed`` XOR K(i)) OR 1 when ``sr_seed_load`` pulses, and K(i) OR 1
+after a core reset. K(i) is the low 32 bits of (i + 1) times 0x9E3779B9. The four banks receive the same seed
+and the same updates, so lane i of every bank runs the same sequence. A load in the same cycle as a step wins.
+
+Example, at W = 28. A lane sum t = 2^27 + 3 gives L = 0. The base result is 2^26 + 1. With ROUND set it is
+2^26 + 2 when r = 1 and 2^26 + 1 when r = 0.
+
 Example, at W = 32. A first pass with lane 0 = -1.0 and every other lane 0.25 gives Ei = 0, a0 = -2^30 and ai = 2^28. The
 sums have a smallest leading-sign count of 2 (lane 0, which is 111 followed by zeros over 33 bits), so k = 1,
 lane 0 becomes -2^31, the other lanes 2^29, and E' = -1. Lane 0 then reads back as -2^31 times 2^(-1-30) = -1.0.
@@ -461,7 +484,7 @@ is the only one, is captured.
 
 A write to TILE_ROWS, TILE_FORMAT or TILE_LINE_BASE of a tile in ARMED or CANCELLING state is ignored with
 ERROR. A TILE_CONTROL write with both ARM and CANCEL set is ignored with ERROR. CANCEL to a tile that is not ARMED
-is ignored with OKAY, and so is a TILE_CONTROL write with neither bit set. ROUND is stored and passed to the banks, and has no effect in the base design.
+is ignored with OKAY, and so is a TILE_CONTROL write with neither bit set. ROUND is stored and passed to the banks. It has no effect in the base design, and selects stochastic rounding in the final design.
 
 AHB-Lite
 --------

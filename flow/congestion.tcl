@@ -7,5 +7,5 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations 10 \
   -congestion_report_file $report_dir/${stage}_congestion.rpt
