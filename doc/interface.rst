@@ -616,7 +616,7 @@ the floorplan. Each bank k takes columns 16k to 16k+15.
        more cycles earlier.
    * - ``done_valid``, ``done_cancel``, ``done_tile``, ``done_lines``, ``done_absmax``
      - out
-     - 1, 1, 3, 9, 32
+     - 1, 1, 3, 9, 31
      - A tile's last line was taken, or a cancel marker was reached with every earlier line of the tile taken.
    * - ``fab_*``
      -

@@ -47,7 +47,7 @@ module acc_readout
   output logic                       done_cancel,
   output logic [TILE_BITS-1:0]       done_tile,
   output logic [LINE_COUNT_BITS-1:0] done_lines,
-  output logic [31:0]                done_absmax
+  output logic [30:0]                done_absmax
 );
 
   localparam int W = ACC_WIDTH;
@@ -283,7 +283,7 @@ module acc_readout
   logic                 clear_valid;
   logic [TILE_BITS-1:0] clear_tile;
   logic [TILE_BITS-1:0] accept_tile;
-  logic [31:0]          absmax_value;
+  logic [30:0]          absmax_value;
 
   acc_readout_absmax u_absmax (
     .core_clk         (core_clk),

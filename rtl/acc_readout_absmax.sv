@@ -22,7 +22,7 @@ module acc_readout_absmax
   input  logic [TILE_BITS-1:0]       clear_tile,
 
   input  logic [TILE_BITS-1:0]       read_tile,
-  output logic [31:0]                read_value
+  output logic [30:0]                read_value
 );
 
   localparam int W = ACC_WIDTH;
@@ -248,7 +248,7 @@ module acc_readout_absmax
   end
 
   // Only a finished tile is read, and its rows have all been through here
-  assign read_value = {1'b0, maximum[read_tile]};
+  assign read_value = maximum[read_tile];
 
   // Checks
   always_ff @(posedge core_clk) begin

@@ -22,7 +22,7 @@ module acc_readout_tiles
   input  logic [TILE_BITS-1:0]       accept_tile,
   input  logic                       accept_last,
 
-  input  logic [31:0]                absmax_value,
+  input  logic [30:0]                absmax_value,
   output logic                       clear_valid,
   output logic [TILE_BITS-1:0]       clear_tile,
 
@@ -30,7 +30,7 @@ module acc_readout_tiles
   output logic                       done_cancel,
   output logic [TILE_BITS-1:0]       done_tile,
   output logic [LINE_COUNT_BITS-1:0] done_lines,
-  output logic [31:0]                done_absmax
+  output logic [30:0]                done_absmax
 );
 
   localparam int PENDING_BITS = 7;

@@ -44,7 +44,7 @@ module acc_registers
   input  logic done_cancel,
   input  logic [TILE_BITS-1:0] done_tile,
   input  logic [LINE_COUNT_BITS-1:0] done_lines,
-  input  logic [31:0] done_absmax,
+  input  logic [30:0] done_absmax,
 
   // Banks
   output logic [31:0] sr_seed,
@@ -95,7 +95,7 @@ module acc_registers
   logic [TILES-1:0][TILE_COUNT_BITS-1:0] tile_row_count;
   logic [TILES-1:0][2:0] tile_state;
   logic [TILES-1:0][LINE_COUNT_BITS-1:0] tile_lines;
-  logic [TILES-1:0][31:0] tile_absmax;
+  logic [TILES-1:0][30:0] tile_absmax;
   logic [TILES-1:0] tile_active;
   logic [TILES-1:0] tile_done;
   logic addressed_active;
@@ -176,7 +176,7 @@ module acc_registers
     logic round;
     logic [LINE_ADDR_BITS-1:0] line_base;
     logic [LINE_COUNT_BITS-1:0] lines;
-    logic [31:0] absmax;
+    logic [30:0] absmax;
 
     assign selected = tile == TILE_BITS'(index);
     assign arm_hit = arm_valid && selected;
@@ -383,7 +383,7 @@ module acc_registers
         WORD_LINE_BASE: access_rdata = {6'd0, tile_line_base[tile]};
         WORD_STATE: access_rdata = {29'd0, tile_state[tile]};
         WORD_LINES: access_rdata = {23'd0, tile_lines[tile]};
-        WORD_ABSMAX: access_rdata = tile_absmax[tile];
+        WORD_ABSMAX: access_rdata = {1'b0, tile_absmax[tile]};
         default: access_rdata = '0;
       endcase
     end

@@ -85,7 +85,7 @@ module kingman_acc
   logic done_cancel;
   logic [TILE_BITS-1:0] done_tile;
   logic [LINE_COUNT_BITS-1:0] done_lines;
-  logic [31:0] done_absmax;
+  logic [30:0] done_absmax;
 
   // Register block
   logic hold_next;
