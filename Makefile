@@ -10,7 +10,7 @@ B := build
 PARTITIONS := acc_bank acc_readout
 TOP := kingman_acc
 LEVELS := $(PARTITIONS) $(TOP)
-STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair 9_detail
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair 9_detail 10_cts 11_groute 12_route 13_final
 CORNERS := SS TT FF
 PERIOD_PS := 1250
 
@@ -83,7 +83,7 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/stamps/$(2)
 endef
 $(foreach l,$(LEVELS),\
   $(eval $(call stage_rule,$(l),1_floorplan,$(B)/$(l)/synth.v))\
-  $(foreach i,2 3 4 5 6 7 8 9,\
+  $(foreach i,2 3 4 5 6 7 8 9 10 11 12 13,\
     $(eval $(call stage_rule,$(l),$(word $(i),$(STAGES)),$(B)/$(l)/$(word $(shell expr $(i) - 1),$(STAGES)).odb))))
 
 # By-products that other levels read
@@ -92,14 +92,16 @@ $(B)/acc_bank/pins.txt: $(B)/acc_bank/3_pins.odb
 
 # Partition abstracts for the top: LEF of the placed block, and a Liberty
 # view for each corner, each written in a session of its own
+ABSTRACT_STAGE ?= 13_final
+ABSTRACT_INPUTS := $(if $(filter 13_final,$(ABSTRACT_STAGE)),13_final.odb $(foreach c,$(CORNERS),final_$(c).spef),$(ABSTRACT_STAGE).odb)
 define abstract_rule
-$(B)/$(1)/stamps/abstract: $(B)/$(1)/9_detail.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ flow/abstract.tcl $(call level_inputs,$(1)) $(B)/$(1)/9_detail.odb
+$(B)/$(1)/stamps/abstract: $(addprefix $(B)/$(1)/,$(ABSTRACT_INPUTS)) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/abstract.tcl $(call level_inputs,$(1)) $(addprefix $(B)/$(1)/,$(ABSTRACT_INPUTS))
 
 $(B)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(B)/$(1)/$(1)_$(c).lib) &: $(B)/$(1)/stamps/abstract
-	$$(call run_logged,$(1),abstract_SS,CORNER=SS $(call openroad_run,$(1)) flow/abstract.tcl)
-	$$(call run_logged,$(1),abstract_TT,CORNER=TT $(call openroad_run,$(1)) flow/abstract.tcl)
-	$$(call run_logged,$(1),abstract_FF,CORNER=FF $(call openroad_run,$(1)) flow/abstract.tcl)
+	$$(call run_logged,$(1),abstract_SS,CORNER=SS ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call openroad_run,$(1)) flow/abstract.tcl)
+	$$(call run_logged,$(1),abstract_TT,CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call openroad_run,$(1)) flow/abstract.tcl)
+	$$(call run_logged,$(1),abstract_FF,CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call openroad_run,$(1)) flow/abstract.tcl)
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call abstract_rule,$(p))))
 
@@ -112,6 +114,35 @@ $(B)/$(1)/reports/9_detail_summary.txt: $(B)/$(1)/stamps/report
 	$$(call run_logged,$(1),report,STAGE=9_detail $(call openroad_run,$(1)) flow/report.tcl)
 endef
 $(foreach l,$(LEVELS),$(eval $(call report_rule,$(l))))
+
+# Views of the routed database, written with it
+$(foreach l,$(LEVELS),$(eval $(B)/$(l)/13_final.def $(B)/$(l)/final.v $(foreach c,$(CORNERS),$(B)/$(l)/final_$(c).spef): $(B)/$(l)/13_final.odb))
+
+# Routed timing, one session for each mode and corner
+define final_timing_rule
+$(B)/$(1)/stamps/final_timing: $(B)/$(1)/13_final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/final_timing.tcl $(call level_inputs,$(1)) $(B)/$(1)/13_final.odb $(EXTRA_$(1)_13_final)
+
+$(B)/$(1)/reports/final_func_SS.txt: $(B)/$(1)/stamps/final_timing
+	$$(foreach m,func shift,$$(foreach c,SS FF,$$(call run_logged,$(1),final_$$(m)_$$(c),MODE=$$(m) CORNER=$$(c) $(call openroad_run,$(1)) flow/final_timing.tcl)
+	))
+endef
+$(foreach l,$(LEVELS),$(eval $(call final_timing_rule,$(l))))
+
+# GDS: the routed DEF with the cells' and the partitions' layouts
+GDS_CELLS := $(foreach vt,L R SL,/opt/orfs/flow/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PARTITIONS_kingman_acc := $(foreach p,$(PARTITIONS),$(B)/$(p)/final.gds)
+define gds_rule
+$(B)/$(1)/stamps/gds: $(B)/$(1)/13_final.odb $(GDS_PARTITIONS_$(1)) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ scripts/gds_merge.py $(B)/$(1)/13_final.odb $(GDS_PARTITIONS_$(1))
+
+$(B)/$(1)/final.gds: $(B)/$(1)/stamps/gds
+	$$(call run_logged,$(1),gds,$$(PYTHON_EXE) scripts/gds_merge.py --def $(B)/$(1)/13_final.def --top $(1) \
+	  --lef $(foreach p,$(PARTITIONS_VIEWS_$(1)),$(B)/$(p)/$(p).lef) --gds $(GDS_CELLS) $(GDS_PARTITIONS_$(1)) --allow-empty 'fake.*' --out $$@)
+endef
+PARTITIONS_VIEWS_kingman_acc := $(PARTITIONS)
+PYTHON_EXE ?= python3
+$(foreach l,$(LEVELS),$(eval $(call gds_rule,$(l))))
 
 synth: $(foreach l,$(LEVELS),$(B)/$(l)/synth.v)
 place: $(foreach l,$(LEVELS),$(B)/$(l)/9_detail.odb)
@@ -136,10 +167,24 @@ ci-place: $(B)/acc_bank/7_place.odb
 	@! grep -H "WARNING STA-" $(B)/acc_bank/logs/ci_func.log $(B)/acc_bank/logs/ci_shift.log
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --stage 7_place $(B)/acc_bank/7_place.odb
 
-# Targets kept for the other parts of the project
+# Every level to GDS, with its routed timing
+.PHONY: gds final-timing signoff
+gds: $(foreach l,$(LEVELS),$(B)/$(l)/final.gds)
+final-timing: $(foreach l,$(LEVELS),$(B)/$(l)/reports/final_func_SS.txt)
+
+# Sign-off: the partitions first, then the top on their views, then the
+# project's own checks. Every level runs even when an earlier one fails.
+signoff: gds final-timing abstracts
+	@status=0; \
+	for level in $(PARTITIONS) $(TOP); do \
+	  start=$$(date +%s); \
+	  signoff run signoff/$$level.toml > $(B)/$$level/logs/signoff.log 2>&1 || status=1; \
+	  echo "$$level: $$(tail -n 1 $(B)/$$level/logs/signoff.log) ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	$(MAKE) signoff-scripts THREADS=$(THREADS) || status=1; \
+	exit $$status
+
 include model/murphi/model.mk
-# bench:
-# signoff:
 
 clean:
 	rm -rf $(addprefix $(B)/,$(LEVELS)) $(B)/cell_counts.txt $(B)/vt_share.txt

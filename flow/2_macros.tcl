@@ -65,8 +65,8 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-proc place_fixed {inst x y} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+proc place_fixed {inst x y {orientation R0}} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -105,10 +105,14 @@ switch $level {
     set master [[lindex $first 1] getMaster]
     set macro_w [expr {[$master getWidth] / double($dbu)}]
     set macro_h [expr {[$master getHeight] / double($dbu)}]
+    # The two halves of the buffer sit in the north-east and south-east
+    # corners, pins facing the middle, so that the lanes and the gather get
+    # the full width between them. Placed together at mid height, they left
+    # a 14 um strip beside them for all the vertical wiring there, and the
+    # global route overflowed by 76,000 on M3 and M5.
     set x [snap_down [expr {$core_x1 - $macro_w}] 0.054]
-    set middle [expr {($core_y0 + $core_y1) / 2}]
-    place_fixed [lindex $first 1] $x [snap_down [expr {$middle + $macro_gap / 2}] 0.27]
-    place_fixed [lindex $second 1] $x [snap_down [expr {$middle - $macro_gap / 2 - $macro_h}] 0.27]
+    place_fixed [lindex $first 1] $x [snap_down [expr {$core_y1 - $macro_h}] 0.27]
+    place_fixed [lindex $second 1] $x [expr {ceil($core_y0 / 0.27 - 1e-6) * 0.27}] MX
   }
   kingman_acc {
     # Bank k feeds the readout's blk<k>_ port and sits k places from the

@@ -156,17 +156,17 @@ switch $level {
       }
     }
 
-    # Line bits beside the macro that holds them, north and south of the
-    # output buffer; controls with the south half
+    # Line bits beside the macro that holds them, on M6 over it; controls
+    # with the south half
     set macro_boxes [lsort -real -decreasing -index 1 [lmap inst [$block getInsts] {
       expr {[[$inst getMaster] isBlock] ? [list $inst [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]] : [continue]}
     }]]
-    set north_bottom [lindex $macro_boxes 0 2]
-    set south_top [lindex $macro_boxes end 1]
+    set north_bottom [lindex $macro_boxes 0 1]
+    set south_top [lindex $macro_boxes end 2]
     set line_bits [ordered_ports {fab_data*}]
     set half [expr {[llength $line_bits] / 2}]
-    spread_pins [lrange $line_bits 0 [expr {$half - 1}]] east $pin_layers_side [expr {$north_bottom + $edge_margin}] [expr {$core_y1 - $edge_margin}]
-    spread_pins [concat [lrange $line_bits $half end] [ordered_ports {fab_valid fab_ready fab_last fab_tile* fab_addr*}]] east $pin_layers_side \
+    spread_pins [lrange $line_bits 0 [expr {$half - 1}]] east {M6} [expr {$north_bottom + $edge_margin}] [expr {$core_y1 - $edge_margin}]
+    spread_pins [concat [lrange $line_bits $half end] [ordered_ports {fab_valid fab_ready fab_last fab_tile* fab_addr*}]] east {M6} \
       [expr {$south_top - $edge_margin}] [expr {$core_y0 + $edge_margin}]
 
     # Sequencer and test pins on the south edge, toward the control strip

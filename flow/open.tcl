@@ -49,6 +49,27 @@ proc read_timing_views {corner} {
   }
 }
 
+# Slow and fast corners in one session, for the stages that repair hold. The
+# SRAM and partition views of a corner are read for it; the SRAMs have one
+# (typical) view, which serves both.
+proc read_timing_corners {corners} {
+  global level_macros partition_views
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+      foreach lib [std_libs $corner $vt] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach master $level_macros {
+      read_liberty -corner $corner [macro_lib $master]
+    }
+    foreach partition $partition_views {
+      read_liberty -corner $corner build/$partition/${partition}_$corner.lib
+    }
+  }
+}
+
 proc set_parasitics_model {} {
   global platform_dir
   source $platform_dir/setRC.tcl
@@ -90,13 +111,32 @@ proc add_group_margins {} {
   }
 }
 
-proc open_stage {stage} {
+# A stage before the clock tree is timed at SS with ideal clocks; from the
+# tree on, at SS and FF with the clocks propagated, and the SDC's port budgets
+# then count from the registers' mean clock arrival
+proc open_stage {stage {corners SS}} {
   global build_dir dont_use_cells
   read_db $build_dir/$stage.odb
-  read_timing_views SS
+  if {[llength $corners] == 1} {
+    read_timing_views $corners
+  } else {
+    read_timing_corners $corners
+  }
   set_parasitics_model
-  read_constraints
   set_dont_use $dont_use_cells
+  if {[clock_tree_stage $stage]} {
+    # The mean arrival that the SDC measures needs the wires' parasitics
+    global min_routing_layer max_routing_layer
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+  }
+  read_constraints
+}
+
+proc clock_tree_stage {stage} {
+  return [expr {[scan $stage %d] >= 10}]
 }
 
 proc save_stage {stage} {

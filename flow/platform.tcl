@@ -51,3 +51,16 @@ set tie_lo_cell TIELOx1_ASAP7_75t_L
 
 # The specification's setup uncertainty (ps), as in the SDC
 set clock_setup_uncertainty 38
+
+# Clock tree cells, LVT like the flops
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Hold repair keeps this much (ps) in hand, because hold inside a block reads
+# 4 to 6 ps worse in flat timing than alone
+set hold_margin 10
+set hold_buffer_percent 30
+
+# Filler cells. Decap cells are left out, because placed after routing they
+# can break the spacing to wires.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,10 +1,22 @@
 include = "signoff/acc_bank.limits.toml"
 design = "designs/acc_bank.json"
 
+# The routed stage by default; an earlier one with -D stage=NAME
+[vars]
+stage = "13_final"
+
 [files]
 synth = "build/acc_bank/synth.v"
-odb = "build/acc_bank/final.odb"
+odb = "build/acc_bank/$stage.odb"
 gds = "build/acc_bank/final.gds"
+
+# Scan is stitched by the layout flow: flops become scan flops and the chains
+# are wired from scan_in to scan_out, which the RTL ties low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the layout flow"
 
 [[mode]]
 name = "func"

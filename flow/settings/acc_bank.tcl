@@ -42,9 +42,21 @@ set endpoint_groups {
   loop_stage_3 {*.write_*} 187
 }
 
+# Clock tree: small leaf clusters keep the clock-pin slew at typical under
+# 60 ps
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+
+# Clock nets on M4 and above, where the tree's wires were estimated
+set min_clock_layer M4
+
+# Global route keeps a quarter of each layer's tracks free for detailed route
+set routing_adjustment 0.25
+set route_iterations 64
 
 # Scan
 set scan_chains {core_clk {0 1 2 3}}

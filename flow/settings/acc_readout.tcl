@@ -11,7 +11,6 @@ set partition_views {}
 # Macros: the output buffer at mid height on the east side, pins facing west
 set macro_master fakeram7_64x256
 set macro_halo {1.5 1.08}
-set macro_gap 2.16
 set logic_width_min 8.64
 
 # Pins
@@ -33,9 +32,21 @@ set place_density 0.62
 set setup_margin 0
 set repair_passes 10
 
+# Clock tree: small leaf clusters keep the clock-pin slew at typical under
+# 60 ps
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+
+# Clock nets on M4 and above, where the tree's wires were estimated
+set min_clock_layer M4
+
+# Global route keeps a quarter of each layer's tracks free for detailed route
+set routing_adjustment 0.25
+set route_iterations 64
 
 # Scan
 set scan_chains {core_clk {0 1 2 3}}

@@ -33,9 +33,21 @@ set place_density 0.55
 set setup_margin 0
 set repair_passes 10
 
+# Clock tree: small leaf clusters keep the clock-pin slew at typical under
+# 60 ps
+set clock_cluster_size 16
+set clock_cluster_diameter 20
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Clock nets on M4 and above, where the tree's wires were estimated
+set min_clock_layer M4
+
+# Global route keeps a quarter of each layer's tracks free for detailed route
+set routing_adjustment 0.25
+set route_iterations 64
 
 # Scan: three chains of core_clk flops and one of fabric_clk flops
 set scan_chains {core_clk {20 21 22} fabric_clk {23}}

@@ -1,0 +1,127 @@
+# Stage 10: clock tree, then setup repair at SS and hold repair at FF
+source [file join [file dirname [info script]] open.tcl]
+open_stage 9_detail {SS FF}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAMs off the tree
+# The tree builder gives macros a tree of their own, which clocked them up
+# to 150 ps before the flops. They are taken off here and joined to the
+# register tree's nearest leaf afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $partition_views [$master getName]] >= 0} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} continue
+    lappend macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
+
+# Tree
+# Clock wires are estimated on M5, where the tree is routed, rather than at
+# the platform's average resistance, which is almost three times higher
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# Nets of the tree below a root net, with the buffers that drive them
+proc tree_leaf_nets {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set feeds_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match CLKBUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        set feeds_register 1
+      }
+    }
+    if {$feeds_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
+  }
+  return {}
+}
+
+# SRAMs back on the nearest leaf of the net they came from
+set leaf_cache [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net_name
+  set root [$block findNet $net_name]
+  if {![dict exists $leaf_cache $net_name]} {
+    dict set leaf_cache $net_name [tree_leaf_nets $root]
+  }
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set best $root
+  set best_distance 1e12
+  foreach leaf [dict get $leaf_cache $net_name] {
+    set location [driver_location $leaf]
+    if {![llength $location]} continue
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Port budgets now count from the tree's mean arrival
+estimate_parasitics -placement
+read_constraints
+add_group_margins
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Legal again before repair
+detailed_placement
+
+# Setup at SS, with SLVT allowed, then hold, which sees both corners
+estimate_parasitics -placement
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+global_connect
+save_stage 10_cts

@@ -1,0 +1,44 @@
+# Stage 11: global route, then repair with the routes' parasitics
+source [file join [file dirname [info script]] open.tcl]
+open_stage 10_cts {SS FF}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set report_dir $build_dir/reports
+file mkdir $report_dir
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $report_dir/11_groute_congestion.rpt
+
+# Port budgets again, from the clock arrivals over routed wires
+estimate_parasitics -global_routing
+read_constraints
+add_group_margins
+report_worst_slack -max
+report_worst_slack -min
+
+# Slew, capacitance and fanout, then legal again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Setup, then hold at both corners
+estimate_parasitics -global_routing
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+
+global_connect
+save_stage 11_groute
