@@ -185,6 +185,7 @@ signoff: gds final-timing abstracts
 	exit $$status
 
 include model/murphi/model.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(addprefix $(B)/,$(LEVELS)) $(B)/cell_counts.txt $(B)/vt_share.txt
@@ -200,3 +201,9 @@ four-state:
 .PHONY: congestion
 congestion:
 	STAGE=9_detail $(call openroad_run,$(LEVEL)) flow/congestion.tcl
+
+# Power feed points of the top, from its power grid; the result is committed
+# and included by its sign-off configuration
+.PHONY: power-sources
+power-sources: $(B)/kingman_acc/5_pdn.odb
+	$(OPENROAD) -python -exit scripts/bump_sources.py $< --out signoff/kingman_acc.power.toml

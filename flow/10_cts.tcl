@@ -22,13 +22,15 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
 # Tree
+# Dummy loads are left out: with two corners loaded the builder finds no
+# layout for its dummy cell (CTS-0118).
 # Clock wires are estimated on M5, where the tree is routed, rather than at
 # the platform's average resistance, which is almost three times higher
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load -balance_levels
 
 # Nets of the tree below a root net, with the buffers that drive them
 proc tree_leaf_nets {root_net} {

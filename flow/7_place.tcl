@@ -5,7 +5,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-global_placement -timing_driven -density $place_density
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # Clock port behind a flop's clock pin, through gates and buffers
 proc clock_root {iterm} {

@@ -48,6 +48,45 @@ gds = "build/acc_readout/final.gds"
 lib = { slow = "build/acc_readout/acc_readout_SS.lib", typical = "build/acc_readout/acc_readout_TT.lib", fast = "build/acc_readout/acc_readout_FF.lib" }
 report = "build/signoff/acc_readout/report.json"
 
+# Clock-domain crossings: the AHB bridge between fabric_clk and core_clk, and
+# the two reset synchronizers
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.acknowledge_reg", "u_bridge_fabric.request_reg"]
+reason = "four-phase request and acknowledge of the AHB bridge, each taken into the other clock by a two-flop acc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.request_write_reg", "u_bridge_fabric.request_addr[*]_reg", "u_bridge_fabric.request_wdata[*]_reg"]
+to = ["u_bridge_core.access_write_reg", "u_bridge_core.access_addr[*]_reg", "u_bridge_core.access_wdata[*]_reg"]
+reason = "the access is held from before the request rises until the acknowledge is seen, and the core side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.response_error_reg", "u_bridge_core.response_rdata[*]_reg"]
+reason = "the response is held from before the acknowledge rises until the request falls, and the fabric side takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through acc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.first_stage_reg", "u_fabric_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "fabric_rst_n is asserted asynchronously and released through acc_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.second_stage_reg"]
+modes = ["func"]
+reason = "the synchronized core reset also resets the fabric side's copy of it (u_bridge_fabric.u_core_ready_sync), which is released on fabric_clk after two edges"
+
 # Shift mode keeps the functional port budgets; scan ports and clocks as the SDC gives them
 
 [[timing.port]]

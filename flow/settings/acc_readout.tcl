@@ -27,6 +27,9 @@ set strap_width {0.12 0.288}
 
 # Placement
 set place_density 0.62
+# The buffer macros' pin edges are the crowded spots, and the placer spreads
+# the logic around them when it estimates routing
+set place_routability 1
 
 # Repair
 set setup_margin 0

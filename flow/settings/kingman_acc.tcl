@@ -23,7 +23,9 @@ set strap_layers {M5 M6}
 set strap_pitch {5.4 5.4}
 set strap_width {0.12 0.288}
 set mesh_layers {M7 M8 M9}
-set mesh_pitch {10.8 20.0 20.0}
+# M9 straps of each rail repeat every 12 um, so that every 16 um bump pad
+# lands on at least one of its rail's straps
+set mesh_pitch {10.8 20.0 12.0}
 set mesh_width {0.544 1.6 1.6}
 
 # Placement

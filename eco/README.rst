@@ -1,0 +1,145 @@
+Final design: stochastic rounding
+=================================
+
+The final design rounds the bit that the bank drops when it renormalizes a block right by one (L = 0 and
+E < 511). With the update's ROUND bit set, each lane adds the dropped bit back when its own pseudo-random bit is
+one, and with ROUND clear the bank behaves exactly as the base design. The rule, the LFSR and its seeding are
+given in ``doc/interface.rst``, section "Stochastic rounding (final design)". The base RTL in ``rtl/`` is left
+as it is. The change is kept as ``stochastic_rounding/rtl.patch``, and make applies it to a copy under
+``build/final``.
+
+Bank changes
+------------
+
+The patch touches only the bank. It adds ``acc_bank_lfsr`` and changes ``acc_bank``, ``acc_bank_ingress``,
+``acc_bank_control`` and ``acc_bank_lane``. The top already routes ``upd_round``, ``sr_seed`` and
+``sr_seed_load`` to every bank, so no port changes.
+
+``upd_round`` is captured with the rest of the update command at the west edge and follows the row down the
+pipeline to loop stage 2 (cycle 5). There every lane reads its random bit r (bit 0 of its LFSR), and every LFSR
+steps on the same edge that registers the sums. Every update in stage 2 is written in cycle 7, and a core reset
+clears the pipeline and the LFSRs together, so this is the same count as stepping on the write. The lane forms
+the rounding carry ``round_low`` = ROUND and r and t[0] in stage 2. It also forms ``round_high``, the carry into
+the upper half of t >> 1, which is ``round_low`` with t[14:1] all ones at W = 28. Both are registered beside the
+sum. Stage 3 then increments the two halves of t >> 1 separately, and ``norm_right`` selects the
+rounded value as it selected the truncated one before. The left shift and the saturation case are unchanged.
+We split the increment because the flow's mapping turns a whole-width increment into a ripple chain of about
+14 gates, which became the longest path of stage 3.
+
+The specification holds the rounded lane at 2^(W-1) - 1. Both operands of a lane sum are W-bit values, so t is
+at most 2^W - 2. The largest odd sum is 2^W - 3, whose rounded half is exactly 2^(W-1) - 1, so no clamp is built.
+
+``sr_seed_load`` is registered at the west edge and ``sr_seed`` is captured with it, because the seed fans out to
+512 LFSR flops across the bank. A lane's LFSR loads (seed XOR K(i)) OR 1 at the end of the cycle after the pulse
+reaches the bank port, and a load in the cycle of a step wins. An update that was at the bank port three or more
+cycles before the pulse rounds with the old sequence, and a later one rounds with the new seed. After a core reset
+each LFSR holds K(i) OR 1.
+
+.. list-table:: Registers added to each bank
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Cycle
+     - Clock
+   * - ``unpack_round``
+     - ``acc_bank_ingress``
+     - 2
+     - gated by ``upd_valid``
+   * - ``seed_load``
+     - ``acc_bank_ingress``
+     - after the pulse
+     - free-running, reset
+   * - ``seed[31:0]``
+     - ``acc_bank_ingress``
+     - after the pulse
+     - gated by ``sr_seed_load``
+   * - ``align_round``, ``shift_round``, ``add_round``
+     - ``acc_bank_control``
+     - 3 to 5
+     - the row pipeline's gates
+   * - ``state[31:0]``, one per lane
+     - ``acc_bank_lfsr``
+     - 5 (step)
+     - gated by step, load or reset
+   * - ``norm_round_low``, ``norm_round_high``, one each per lane
+     - ``acc_bank_lane``
+     - 6
+     - gated with ``norm_sum``
+
+Bit 0 of ``seed`` is never read, because the OR with 1 fixes it, so synthesis removes that flop.
+
+Building the final design
+-------------------------
+
+``eco.mk`` is included from the top Makefile, or used beside it with ``make -f Makefile -f eco/eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``final-rtl``
+     - ``build/final/rtl``, a copy of ``rtl/`` with the patch applied, and ``build/final/design.json`` and
+       ``build/final/designs/acc_bank.json``, whose RTL paths point into the copy
+   * - ``final-synth``
+     - ``build/final/acc_bank/synth.v`` from ``flow/synth.tcl`` with the settings of the base bank, and its cell
+       count from ``scripts/cell_counts.py``
+   * - ``final-bench``
+     - ``build/final/kingman_acc.toml``, which includes ``signoff/kingman_acc.limits.toml`` and names the patched
+       design, and a sign-off run of the design and bench groups into ``build/final/so_bench``
+
+The copy is redone whenever the content of ``rtl/``, the design files, the patch or ``final_design.py`` changes.
+A stamp from ``scripts/stamp.py`` records their hashes, so file dates play no part. ``final_design.py`` rewrites a
+design JSON for the copy and adds the modules that the patch creates. It leaves the macro models in
+``rtl/macros``, so that ``scripts/design_files.py`` still keeps them out of synthesis. Synthesis reruns when the
+patched files or the flow scripts change, as in the Makefile's own rule.
+
+Results
+-------
+
+Both banks were synthesized with ``flow/synth.tcl`` at ``PERIOD_PS`` = 1250 and counted with
+``scripts/cell_counts.py``. The base figure comes from ``make cell-counts`` and the final one from
+``make -f Makefile -f eco/eco.mk final-synth``.
+
+.. list-table:: ``acc_bank`` cells after synthesis
+   :header-rows: 1
+
+   * - Design
+     - Logic
+     - Flops
+     - Clock gates
+     - Buffers
+     - Total
+   * - base
+     - 25,755
+     - 4,667
+     - 134
+     - 3,026
+     - 33,584
+   * - final
+     - 27,839
+     - 5,247
+     - 151
+     - 3,077
+     - 36,316
+
+The final bank has 2,732 more cells (8.1%). The 580 new flops are the 16 LFSRs (512), the seed and its load bit
+(32), the ROUND pipeline (4) and the two carries of each lane (32). The 17 new clock gates are one for each LFSR
+and one for the seed.
+
+The top-level testbench was run on the patched RTL with ``make -f Makefile -f eco/eco.mk final-bench``. The
+design group passes. The bench passes 11 of its 16 items, and 5 of its 12 runs fail: ``recurrence``,
+``formats``, ``vectors``, ``backpressure`` and ``reset_both``. The testbench's ``arm_tile`` writes a random ROUND
+bit into TILE_FORMAT, while its reference model truncates every right shift. These runs therefore compare
+rounded results against truncated ones, and they stay listed as misses until the bench models the rounding.
+With ``upd_round`` tied low at the bank's input register in a copy of the patched RTL, the same 12 runs all pass.
+
+``verilator --lint-only -Wall`` was run on the file list of ``designs/acc_bank.json`` and on that of
+``build/final/designs/acc_bank.json``, with ``rtl/macros/fakeregfile_128x64.sv`` and
+``tests/four_state/icg_cell.v`` as models. The final bank loses the three UNUSEDSIGNAL warnings of ``upd_round``,
+``sr_seed`` and ``sr_seed_load`` and gains one SYNCASYNCNET on ``sr_seed_load``. That model's latch lists its
+enable in a sensitivity list, so Verilator flags every gate enable that also feeds a flop, as it does for
+``upd_valid`` and ``drn_valid`` in the base. With an ``always_latch`` model of the clock gate the SYNCASYNCNET
+warning does not appear, and the three UNUSEDSIGNAL warnings are the only difference. The top's file list gives
+the same differences.

@@ -1,0 +1,53 @@
+# Final design: stochastic rounding, patched into a copy of rtl/ under build/final
+
+B ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+PERIOD_PS ?= 1250
+FINAL_JOBS ?= 2
+export TMPDIR ?= /tmp
+
+FINAL := $(B)/final
+FINAL_PATCH := eco/stochastic_rounding/rtl.patch
+final_bank_files = $(shell $(PYTHON) scripts/design_files.py $(FINAL)/designs/acc_bank.json)
+
+.PHONY: final-rtl final-synth final-bench FORCE
+
+# Copy and patch, redone when the content of rtl/, the design files or the patch changes
+$(FINAL)/stamps/rtl: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(sort $(shell find rtl -type f)) design.json designs/acc_bank.json \
+	  eco/final_design.py $(FINAL_PATCH)
+
+$(FINAL)/design.json $(FINAL)/designs/acc_bank.json &: $(FINAL)/stamps/rtl
+	rm -rf $(FINAL)/rtl $(FINAL)/design.json $(FINAL)/designs
+	cp -r rtl $(FINAL)/rtl
+	patch -d $(FINAL) -p1 --batch --forward --no-backup-if-mismatch < $(FINAL_PATCH)
+	$(PYTHON) eco/final_design.py design.json $(FINAL)/design.json $(FINAL)
+	$(PYTHON) eco/final_design.py designs/acc_bank.json $(FINAL)/designs/acc_bank.json $(FINAL)
+
+final-rtl: $(FINAL)/design.json $(FINAL)/designs/acc_bank.json
+
+# Bank synthesis, with the same script and settings as the base
+$(FINAL)/acc_bank/stamps/synth: $(FINAL)/designs/acc_bank.json FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(final_bank_files) flow/synth.tcl flow/abc.script flow/platform.tcl \
+	  --value black_boxes="" --value period=$(PERIOD_PS)
+
+$(FINAL)/acc_bank/synth.v: $(FINAL)/acc_bank/stamps/synth
+	@echo "final acc_bank: synth"
+	@if ! DESIGN=acc_bank RESULTS=$(FINAL)/acc_bank PERIOD_PS=$(PERIOD_PS) BLACK_BOXES="" \
+	  FILES="$(final_bank_files)" $(YOSYS) -c flow/synth.tcl > $(FINAL)/acc_bank/synth.log 2>&1; then \
+	  tail -n 30 $(FINAL)/acc_bank/synth.log; echo "final acc_bank: synth failed, see $(FINAL)/acc_bank/synth.log"; exit 1; \
+	fi
+
+final-synth: $(FINAL)/acc_bank/synth.v
+	$(PYTHON) scripts/cell_counts.py $(FINAL)/acc_bank/synth.v
+
+# Top-level testbench on the patched RTL, through the project's sign-off
+$(FINAL)/kingman_acc.toml: $(FINAL)/design.json
+	printf 'include = "signoff/kingman_acc.limits.toml"\ndesign = "%s"\n' $(FINAL)/design.json > $@
+
+final-bench: $(FINAL)/kingman_acc.toml
+	$(SIGNOFF) run $(FINAL)/kingman_acc.toml --only design,bench -j $(FINAL_JOBS) --out $(FINAL)/so_bench
+
+FORCE:
