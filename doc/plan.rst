@@ -202,8 +202,9 @@ about 240 by 260 um at the estimated areas (0.15 um2 a cell, to be replaced by t
        ``drn_`` pins west, ``blk_`` pins east
    * - readout
      - east of the bank stack, about 44 um wide, full height
-     - ``blk0_`` to ``blk3_`` pins west, each facing its bank; the two buffer macros on its east side with pins
-       facing the logic; the ``fab_`` registers at its east edge; the lanes at mid height
+     - ``blk0_`` to ``blk3_`` pins west, each facing its bank; the two buffer macros in the north-east and
+       south-east corners with their pins facing the middle; the line bits of each macro on M6 at its east edge,
+       level with its data pins; the lanes at mid height
    * - control strip
      - south edge under the banks and readout, about 14 um high
      - the sequencer at the west end beside ``mxu_row_addr``, flags and ready; the register block, AHB bridge and

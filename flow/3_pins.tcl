@@ -156,33 +156,18 @@ switch $level {
       }
     }
 
-    # Line bits level with the data pins of the macro that holds them, on M6
-    # over it, so that each bit runs straight across; controls below the
-    # south half. Spread over the macro's whole height, the bits fanned out
-    # from its 12 um of read pins and overflowed M3 and M5 there.
-    proc data_pin_span {inst} {
-      global dbu
-      set low 1e9
-      set high -1e9
-      foreach iterm [$inst getITerms] {
-        if {![string match {rd_out*} [[$iterm getMTerm] getName]] && ![string match {wd_in*} [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        set low [expr {min($low, [$box yMin] / double($dbu))}]
-        set high [expr {max($high, [$box yMax] / double($dbu))}]
-      }
-      return [list $low $high]
-    }
-    set macros [lsort -real -decreasing -index 1 [lmap inst [$block getInsts] {
-      expr {[[$inst getMaster] isBlock] ? [list $inst [expr {[[$inst getBBox] yMin] / double($dbu)}]] : [continue]}
+    # Line bits beside the macro that holds them, on M6 over it; controls
+    # with the south half
+    set macro_boxes [lsort -real -decreasing -index 1 [lmap inst [$block getInsts] {
+      expr {[[$inst getMaster] isBlock] ? [list $inst [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]] : [continue]}
     }]]
-    lassign [data_pin_span [lindex $macros 0 0]] north_low north_high
-    lassign [data_pin_span [lindex $macros end 0]] south_low south_high
+    set north_bottom [lindex $macro_boxes 0 1]
+    set south_top [lindex $macro_boxes end 2]
     set line_bits [ordered_ports {fab_data*}]
     set half [expr {[llength $line_bits] / 2}]
-    spread_pins [lrange $line_bits 0 [expr {$half - 1}]] east {M6} $north_low $north_high
-    spread_pins [lrange $line_bits $half end] east {M6} $south_high $south_low
-    spread_pins [ordered_ports {fab_valid fab_ready fab_last fab_tile* fab_addr*}] east {M6} \
-      [expr {$south_low - $edge_margin}] [expr {$core_y0 + $edge_margin}]
+    spread_pins [lrange $line_bits 0 [expr {$half - 1}]] east {M6} [expr {$north_bottom + $edge_margin}] [expr {$core_y1 - $edge_margin}]
+    spread_pins [concat [lrange $line_bits $half end] [ordered_ports {fab_valid fab_ready fab_last fab_tile* fab_addr*}]] east {M6} \
+      [expr {$south_top - $edge_margin}] [expr {$core_y0 + $edge_margin}]
 
     # Sequencer and test pins on the south edge, toward the control strip
     spread_pins [ordered_ports $pins_south] south {M5} [expr {$core_x0 + $edge_margin}] [expr {$core_x1 - $edge_margin}]
