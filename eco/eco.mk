@@ -10,19 +10,23 @@ export TMPDIR ?= /tmp
 
 FINAL := $(B)/final
 FINAL_PATCH := eco/stochastic_rounding/rtl.patch
+FINAL_TB_PATCH := eco/stochastic_rounding/tb.patch
 final_bank_files = $(shell $(PYTHON) scripts/design_files.py $(FINAL)/designs/acc_bank.json)
 
 .PHONY: final-rtl final-synth final-bench FORCE
 
 # Copy and patch, redone when the content of rtl/, the design files or the patch changes
 $(FINAL)/stamps/rtl: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(sort $(shell find rtl -type f)) design.json designs/acc_bank.json \
-	  eco/final_design.py $(FINAL_PATCH)
+	@$(PYTHON) scripts/stamp.py $@ $(sort $(shell find rtl tb -type f)) design.json designs/acc_bank.json \
+	  eco/final_design.py $(FINAL_PATCH) $(FINAL_TB_PATCH)
 
 $(FINAL)/design.json $(FINAL)/designs/acc_bank.json &: $(FINAL)/stamps/rtl
-	rm -rf $(FINAL)/rtl $(FINAL)/design.json $(FINAL)/designs
+	rm -rf $(FINAL)/rtl $(FINAL)/tb $(FINAL)/design.json $(FINAL)/designs
+	mkdir -p $(FINAL)
 	cp -r rtl $(FINAL)/rtl
+	cp -r tb $(FINAL)/tb
 	patch -d $(FINAL) -p1 --batch --forward --no-backup-if-mismatch < $(FINAL_PATCH)
+	patch -d $(FINAL) -p1 --batch --forward --no-backup-if-mismatch < $(FINAL_TB_PATCH)
 	$(PYTHON) eco/final_design.py design.json $(FINAL)/design.json $(FINAL)
 	$(PYTHON) eco/final_design.py designs/acc_bank.json $(FINAL)/designs/acc_bank.json $(FINAL)
 

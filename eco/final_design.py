@@ -21,11 +21,18 @@ def main():
     def moved(path):
         if path.startswith("rtl/") and not path.startswith("rtl/macros/"):
             return os.path.join(args.copy, path)
+        if path == "tb" or path.startswith("tb/"):
+            return os.path.join(args.copy, path)
         return path
 
     design["files"] = [moved(path) for path in design["files"]]
     if design.get("bench"):
-        design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+        bench = design["bench"]
+        bench["files"] = [moved(path) for path in bench["files"]]
+        bench["inc"] = [moved(path) for path in bench.get("inc", [])]
+        # The final testbench adds the stochastic-rounding run
+        if "+test=stochastic" not in bench["plusargs"]:
+            bench["plusargs"].append("+test=stochastic")
 
     # Modules that the patch adds join the design's own files in name order, after the package
     rtl = os.path.join(args.copy, "rtl")
