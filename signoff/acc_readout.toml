@@ -18,6 +18,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis by the layout flow"
 
+# Coverage: points that no input sequence reaches
+[[coverage.exclude]]
+module = "acc_readout_absmax"
+text = ["finite = (&significand_q && guard_q) ? 31'h00800000 : 31'h0;"]
+reason = "sums of FP32 inputs are multiples of 2^-149, so a magnitude in [2^-127, 2^-126) has at most 23 significant bits and its guard bit is always zero"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acc_readout.func.sdc"]

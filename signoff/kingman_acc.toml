@@ -18,6 +18,17 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis by the layout flow"
 
+# Coverage: points that no input sequence reaches
+[[coverage.exclude]]
+module = "acc_readout_absmax"
+text = ["finite = (&significand_q && guard_q) ? 31'h00800000 : 31'h0;"]
+reason = "sums of FP32 inputs are multiples of 2^-149, so a magnitude in [2^-127, 2^-126) has at most 23 significant bits and its guard bit is always zero"
+
+[[coverage.exclude]]
+module = "acc_registers"
+text = ["default: access_rdata = '0;", "end else if (tile_space) begin"]
+reason = "the AHB slave answers every address outside the map with ERROR before the bridge loads it, so the bridge's access address is always a mapped global word (0x000 to 0x018) or a tile word"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kingman_acc.func.sdc"]

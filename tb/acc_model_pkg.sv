@@ -18,6 +18,14 @@ package acc_model_pkg;
     longint row_applied [ROWS];
     longint row_closed [ROWS];
     bit row_maybe [ROWS];
+    int row_heir [ROWS];
+
+    // A first pass held back until the test has read how it ended
+    bit row_held [ROWS];
+    longint held_cycle [ROWS];
+    bit held_last [ROWS];
+    logic [ROW_DATA_BITS-1:0] held_data [ROWS];
+    bit held_valid [ROWS];
 
     // Tiles
     int tile_state [TILES];
@@ -82,6 +90,9 @@ package acc_model_pkg;
         row_applied[r] = -100;
         row_closed[r] = -100;
         row_maybe[r] = 0;
+        row_heir[r] = -1;
+        row_held[r] = 0;
+        held_valid[r] = 0;
       end
       for (int t = 0; t < TILES; t++) begin
         tile_state[t] = STATE_IDLE;
@@ -172,6 +183,14 @@ package acc_model_pkg;
 
       rows_accepted++;
       last_accept_cycle = cycle;
+      if (row_held[row] && first) begin
+        if (held_valid[row]) fail($sformatf("bench: a second first pass to held row %0d", row));
+        held_valid[row] = 1;
+        held_cycle[row] = cycle;
+        held_last[row] = last;
+        held_data[row] = data;
+        return;
+      end
       if (t < 0 || tile_state[t] != STATE_ARMED) unmapped = 1;
       else begin
         if (tile_cancel_window[t]) unmapped_maybe = 1;
@@ -202,6 +221,31 @@ package acc_model_pkg;
       if (kinds != 5'b00001) begin
         for (int k = 1; k <= 4; k++) if (kinds[k]) rows_dropped[k]++;
         record_error(cycle, row, kinds);
+      end
+    endfunction
+
+    // The held pass was applied (kind 0) or dropped with the given kind
+    function void release_held(int row, int kind);
+      int t = row_tile[row];
+      row_held[row] = 0;
+      if (!held_valid[row]) return;
+      held_valid[row] = 0;
+      if (kind != 0) begin
+        rows_dropped[kind]++;
+        record_error(held_cycle[row], row, 5'(1 << kind));
+        return;
+      end
+      if (t < 0 || tile_state[t] != STATE_ARMED || row_state[row] != ROW_IS_FREE) begin
+        fail($sformatf("bench: held pass to row %0d applied outside the case it was held for", row));
+        return;
+      end
+      rows_applied++;
+      row_value[row] = row_update(row_value[row], 1, held_data[row]);
+      row_applied[row] = held_cycle[row];
+      row_state[row] = held_last[row] ? ROW_IS_CLOSED : ROW_IS_ACCUM;
+      if (held_last[row]) begin
+        row_closed[row] = held_cycle[row];
+        tile_absmax[t] = absmax_fold(tile_absmax[t], row_value[row]);
       end
     endfunction
 
@@ -278,6 +322,12 @@ package acc_model_pkg;
       if (tile_pending_since[head] < 0) tile_pending_since[head] = cycle;
       if (line + 1 < per_row) tile_next_line[head] = line + 1;
       else begin
+        if (row_heir[row] >= 0) begin
+          row_state[row] = ROW_IS_FREE;
+          row_tile[row] = row_heir[row];
+          row_heir[row] = -1;
+          row_maybe[row] = 0;
+        end
         tile_next_line[head] = 0;
         tile_next_row[head] = offset + 1;
         if (offset + 1 == tile_count[head]) begin
@@ -346,11 +396,15 @@ package acc_model_pkg;
       tile_absmax[t] = '0;
       tile_lines_reg[t] = 0;
       tile_absmax_reg[t] = 0;
-      for (int r = tile_base[t]; r < tile_base[t] + tile_count[t]; r++) begin
-        row_state[r] = ROW_IS_FREE;
-        row_tile[r] = t;
-        row_maybe[r] = 0;
-      end
+      // A row armed between its drain and the drain's line joins the new tile once the line is seen
+      for (int r = tile_base[t]; r < tile_base[t] + tile_count[t]; r++)
+        if (row_tile[r] >= 0 && row_tile[r] != t && row_state[r] == ROW_IS_CLOSED)
+          row_heir[r] = t;
+        else begin
+          row_state[r] = ROW_IS_FREE;
+          row_tile[r] = t;
+          row_maybe[r] = 0;
+        end
       drain_queue.push_back(t);
     endfunction
 

@@ -262,6 +262,121 @@
     end
     for (int d = 1; d <= 5; d++)
       check(distance_seen[d] > 0, $sformatf("recurrence: no row arrived at distance %0d", d));
+    drain_slots();
+    first_pass_after_drain();
+  endtask
+
+  // Drain slots
+
+  bit slot_watch = 0;
+  int ready_drops = 0;
+
+  always @(posedge core_clk)
+    if (slot_watch && core_rst_n && mxu_row_valid && !mxu_row_ready) ready_drops++;
+
+  // Tile 1 streams one pass over rows 3 to 66 right behind the last passes of a three-row tile
+  task automatic stream_behind(int tile, int base, bit first, int expected_drops, string what);
+    ready_drops = 0;
+    slot_watch = 1;
+    for (int r = base; r < base + 3; r++) feed(r, 1, 0, random_row());
+    for (int r = base; r < base + 3; r++) feed(r, 0, 1, random_row());
+    for (int r = 3; r < 67; r++) feed(r, first, 0, random_row());
+    while (env.pending() > 0) @(posedge core_clk);
+    slot_watch = 0;
+    check(model.tile_next_row[tile] == 3,
+          $sformatf("drain slots: tile %0d drained %0d of 3 rows while %s streamed", tile, model.tile_next_row[tile],
+                    what));
+    check(ready_drops == expected_drops,
+          $sformatf("drain slots: mxu_row_ready low with a row offered in %0d cycles while %s streamed, expected %0d",
+                    ready_drops, what, expected_drops));
+    wait_tile_done(tile);
+  endtask
+
+  task automatic drain_slots();
+    env.sink_mode = SINK_ALWAYS;
+    step("drain slots: beside first passes mxu_row_ready stays high, beside later passes it drops once for each drain");
+    arm_tile(0, 0, 3, FORMAT_E4M3, 0, 26'($urandom));
+    // tiles drain in arm order, so tile 2 goes ahead of the long tile 1
+    arm_tile(2, 67, 3, FORMAT_BF16, 0, 26'($urandom));
+    arm_tile(1, 3, 64, FORMAT_E5M2, 0, 26'($urandom));
+    stream_behind(0, 0, 1, 0, "first passes");
+    stream_behind(2, 67, 0, 3, "later passes");
+    for (int r = 3; r < 67; r++) feed(r, 0, 1, random_row());
+    wait_tile_done(1);
+    check_errors_clear_all();
+  endtask
+
+  // Row 42 drains from tile 0 while tile 1 is armed over rows 42 to 44 and offered a first pass to row 42.
+  // Returns 0 when the arm was refused, 1 when it was taken and the pass dropped, 2 when both were taken.
+  task automatic rearm_after_drain(input int arm_delay, input int pass_delay, output int outcome);
+    access_t access;
+    ahb_result_t result;
+    logic [31:0] unused;
+    logic [31:0] error;
+    logic [31:0] info;
+    int response;
+    int kind = 0;
+    arm_tile(0, 40, 3, FORMAT_E4M3, 0, 26'($urandom));
+    for (int r = 40; r < 43; r++) feed(r, 1, 0, random_row());
+    settle(4);
+    write_reg(tile_reg(1, TILE_ROWS), {16'h0, 8'd3, 8'd42});
+    write_reg(tile_reg(1, TILE_FORMAT), 32'h0);
+    write_reg(tile_reg(1, TILE_LINE_BASE), $urandom);
+    settle(4);
+    align_clocks();
+    for (int r = 40; r < 43; r++) env.push(r, 0, 1, random_row());
+    core_cycles(arm_delay);
+    model.row_held[42] = 1;
+    access_begin(access, 1, tile_reg(1, TILE_CONTROL), 32'h1);
+    // two bubbles keep the pass clear of RECUR behind the last pass of row 42
+    env.push_bubbles(2 + pass_delay);
+    env.push(42, 1, 0, random_row());
+    ahb.collect(access.id, result);
+    access_end(access, result);
+    settle(8);
+    wait_tile_done(0);
+
+    // ERROR tells how the held pass ended
+    model_frozen = 1;
+    reg_access(0, REG_ERROR, 0, error, response);
+    reg_access(0, REG_ERROR_INFO, 0, info, response);
+    model_frozen = 0;
+    if (error == 32'h1 && info == {1'b1, 20'h0, 3'(KIND_UNMAPPED), 8'd42}) kind = KIND_UNMAPPED;
+    else if (error == 32'h4 && info == {1'b1, 20'h0, 3'(KIND_FIRST_NOT_FREE), 8'd42}) kind = KIND_FIRST_NOT_FREE;
+    else check(error == 0, $sformatf("first pass after the drain of row 42: ERROR 0x%08h ERROR_INFO 0x%08h", error, info));
+    outcome = (result.response != RESP_OKAY) ? 0 : (kind != 0) ? 1 : 2;
+    check(!(outcome == 0 && kind == 0), "first pass to row 42 was applied although the arm over it was refused");
+    model.release_held(42, kind);
+    check_errors_clear_all();
+    if (outcome > 0) begin
+      close_open_rows(42, 3);
+      wait_tile_done(1);
+    end
+  endtask
+
+  task automatic first_pass_after_drain();
+    int arm_delay = -1;
+    int outcome;
+    int last = 1;
+    int applied = 0;
+    string text = "";
+    step("a first pass to a row as soon as it has drained: the arm over it swept to the drain, then the pass");
+    for (int delay = 0; delay < 40 && arm_delay < 0; delay++) begin
+      rearm_after_drain(delay, 0, outcome);
+      if (outcome > 0) arm_delay = delay;
+    end
+    check(arm_delay >= 0, "no arm over row 42 was taken within 40 cycles of its last pass");
+    if (arm_delay < 0) return;
+    for (int delay = 0; delay < 16; delay++) begin
+      rearm_after_drain(arm_delay, delay, outcome);
+      check(outcome >= last, $sformatf("first pass after drain, pass delay %0d: outcome %0d after outcome %0d", delay,
+                                       outcome, last));
+      if (outcome == 2) applied++;
+      if (outcome > 0) last = outcome;
+      text = {text, $sformatf("%0d", outcome)};
+    end
+    $display("recurrence: arm %0d cycles after the last passes, outcomes by pass delay: %s", arm_delay, text);
+    check(applied > 0 && text.substr(0, 0) == "1", "first pass after drain: the sweep did not span the arm");
   endtask
 
   // Formats
@@ -331,6 +446,27 @@
       settle();
       check_errors_clear_all();
     end
+
+    step("ABSMAX at the ends of the FP32 range: a tie that rounds up to 2^128, and lanes just below 2^-126");
+    arm_tile(0, 0, 3, FORMAT_BF16, 0, 26'($urandom));
+    arm_tile(1, 16, 3, FORMAT_E5M2, 0, 26'($urandom));
+    // 2^128 - 2^104 plus 2^103 lies halfway between the largest finite FP32 value and 2^128
+    feed(0, 1, 0, {{63{32'h0}}, fp32(0, 127, 23'h7FFFFF)});
+    feed(1, 1, 1, random_row(100, 120));
+    feed(2, 1, 1, random_row(100, 120));
+    feed(0, 0, 1, {{63{32'h0}}, fp32(0, 103, 0)});
+    // largest lane 2^-126 - 2^-149, then 2^-127 and its negation
+    feed(16, 1, 0, {{63{32'h0}}, fp32(0, -125, 0)});
+    feed(17, 1, 0, {{62{32'h0}}, fp32(0, -126, 23'h400000), 32'h0});
+    feed(18, 1, 0, {fp32(1, -126, 23'h400000), {63{32'h0}}});
+    feed(16, 0, 1, {{63{32'h0}}, fp32(1, -126, 1)});
+    feed(17, 0, 1, {{62{32'h0}}, fp32(1, -126, 0), 32'h0});
+    feed(18, 0, 1, {fp32(0, -126, 0), {63{32'h0}}});
+    wait_tile_done(0);
+    wait_tile_done(1);
+    check(model.tile_absmax_reg[0] == 32'h7F7FFFFF, "formats: a tie at 2^128 should round up and saturate ABSMAX");
+    check(model.tile_absmax_reg[1] == 0, "formats: a largest lane below 2^-126 should flush ABSMAX to zero");
+    check_errors_clear_all();
   endtask
 
   // Replay of the generated vectors
@@ -776,6 +912,8 @@
 
   task automatic test_cancel();
     string text = "";
+    int late_cancels = 0;
+    int early_cancels = 0;
     logic [31:0] value;
     logic [31:0] unused;
     int response;
@@ -813,9 +951,13 @@
       wait_tile_settled(t);
       text = {text, $sformatf(" %0d:%s%0d", offset, model.tile_state[t] == STATE_DONE ? "D" : "C",
                               model.tile_lines_offered[t])};
+      if (model.tile_state[t] == STATE_CANCELLED && model.tile_lines_offered[t] == model.tile_lines(t)) late_cancels++;
+      if (model.tile_state[t] == STATE_CANCELLED && model.tile_lines_offered[t] == 0) early_cancels++;
       check_errors_clear_all();
     end
     $display("cancel: sweep offset:state+lines%s", text);
+    check(late_cancels > 0, "cancel sweep: no cancel came after the last drain and before the tile read DONE");
+    check(early_cancels > 0, "cancel sweep: no cancel came early enough to stop every drain");
 
     step("the same rows run normally after their cancels");
     for (int t = 0; t < TILES; t++) arm_tile(t, 16 * t, 3, t % 3, 1, 26'($urandom));
