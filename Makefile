@@ -153,8 +153,8 @@ cell-counts: synth
 	$(PYTHON) scripts/cell_counts.py $(foreach l,$(LEVELS),$(B)/$(l)/synth.v) > $(B)/cell_counts.txt
 	@cat $(B)/cell_counts.txt
 
-vt-share: place
-	$(OPENROAD) -python -exit scripts/vt_share.py --limit 0.32 $(foreach l,$(LEVELS),$(B)/$(l)/9_detail.odb) | tee $(B)/vt_share.txt
+vt-share: $(foreach l,$(LEVELS),$(B)/$(l)/13_final.odb)
+	$(OPENROAD) -python -exit scripts/vt_share.py --limit 0.32 $^ | tee $(B)/vt_share.txt
 
 check-floorplan: place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(foreach l,$(LEVELS),$(B)/$(l)/9_detail.odb) $(CHECK_FLOORPLAN_ARGS)
@@ -181,11 +181,12 @@ signoff: gds final-timing abstracts
 	  signoff run signoff/$$level.toml > $(B)/$$level/logs/signoff.log 2>&1 || status=1; \
 	  echo "$$level: $$(tail -n 1 $(B)/$$level/logs/signoff.log) ($$(( $$(date +%s) - start )) s)"; \
 	done; \
-	$(MAKE) signoff-scripts THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k signoff-scripts four-state vt-share THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 include model/murphi/model.mk
 include eco/eco.mk
+include signoff.mk
 
 clean:
 	rm -rf $(addprefix $(B)/,$(LEVELS)) $(B)/cell_counts.txt $(B)/vt_share.txt
