@@ -12,4 +12,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # scan_en is high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
+# Bound of the asynchronous reset inputs (ps), one period of the mode
+set reset_bound 10000
+
 source [file join [file dirname [info script]] kingman_acc.ports.sdc]
