@@ -87,8 +87,7 @@ the plan and specification, and the test or run that covers it. Testbench runs a
      - The readout region of 60 by 244 um was only 40% utilized.
      - serious
      - The readout is about 44 um wide at the estimated area, with its lanes at mid height.
-     - the floorplan check on the placed readout (54.9%, run P2); its global route still leaves overflow, which
-       is open
+     - the floorplan check on the placed readout (54.9%, run P2); that outline did not route, see R4
    * - B2
      - Point feeds on thin M9 at 50 um pitch give 1.7 to 2.7% at the top alone.
      - serious
@@ -126,3 +125,11 @@ the plan and specification, and the test or run that covers it. Testbench runs a
      - The bridge's address, data and direction flops have no reset, and they load only while the fabric side is
        out of reset and sees the acknowledge low.
      - ``test=reset_ahb``: a fabric reset in each cycle of an AHB write
+   * - R4
+     - At 49.4 by 254.9 um (54.9%) the readout's vertical layers ran at 65 to 81% of their tracks, and global route
+       overflowed by 76,446 edges with the buffer macros stacked at mid height, and by 9,526 with them in the
+       corners.
+     - serious
+     - The buffer macros sit in the north-east and south-east corners with their pins facing the middle, and the
+       core is 58 um wide, about 46% utilized. The specification's 54% stays open for the readout.
+     - run R1 (914 edges left at 58 um) and the routed readout
