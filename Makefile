@@ -178,7 +178,7 @@ signoff: gds final-timing abstracts
 	@status=0; \
 	for level in $(PARTITIONS) $(TOP); do \
 	  start=$$(date +%s); \
-	  signoff run signoff/$$level.toml > $(B)/$$level/logs/signoff.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(B)/$$level/logs/signoff.log 2>&1 || status=1; \
 	  echo "$$level: $$(tail -n 1 $(B)/$$level/logs/signoff.log) ($$(( $$(date +%s) - start )) s)"; \
 	done; \
 	$(MAKE) -k signoff-scripts four-state vt-share THREADS=$(THREADS) || status=1; \

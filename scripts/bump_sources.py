@@ -26,8 +26,7 @@ def strap_columns(block, net_name, layer_name, dbu):
         for shape in swire.getWires():
             if shape.isVia() or shape.getTechLayer().getName() != layer_name:
                 continue
-            box = shape.getBox()
-            columns.append(((box.xMin() + box.xMax()) / 2 / dbu, box.yMin() / dbu, box.yMax() / dbu))
+            columns.append(((shape.xMin() + shape.xMax()) / 2 / dbu, shape.yMin() / dbu, shape.yMax() / dbu))
     return columns
 
 

@@ -1,4 +1,4 @@
-include = "signoff/kingman_acc.limits.toml"
+include = ["signoff/kingman_acc.limits.toml", "signoff/kingman_acc.power.toml"]
 design = "design.json"
 
 # The routed stage by default; an earlier one with -D stage=NAME
