@@ -38,13 +38,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# Setup, then hold at both corners
+# Setup. Hold was repaired with the tree and is repaired again on the routed
+# database; here it ran 25 minutes on the bank and added one buffer.
 estimate_parasitics -global_routing
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

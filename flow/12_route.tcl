@@ -5,8 +5,8 @@ read_timing_views SS
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $report_dir/12_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/12_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ASAP7's technology LEF has no antenna rules, so there is nothing to repair;
 # the check runs only to show that

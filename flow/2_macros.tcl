@@ -65,8 +65,29 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
+# The macros' pins lie on M4 at the track pitch, so the macro is moved by
+# less than a pitch until their centres sit on M4 tracks. Off the tracks, the
+# detailed router found no access to them (DRT-0255).
 proc place_fixed {inst x y {orientation R0}} {
+  global block
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set layer [[ord::get_db] getTech]
+  set tracks [[$block findTrackGrid [$layer findLayer M4]] getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {($centre - $first) % $pitch}]
+    if {$offset} {
+      set shift [expr {$offset * 2 < $pitch ? -$offset : $pitch - $offset}]
+      lassign [$inst getLocation] location_x location_y
+      $inst setPlacementStatus PLACED
+      $inst setLocation $location_x [expr {$location_y + $shift}]
+    }
+    break
+  }
   $inst setPlacementStatus FIRM
 }
 

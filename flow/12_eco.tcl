@@ -1,0 +1,86 @@
+# Stage 12 ECO: hold and setup repair on the routed database, from its own
+# extracted parasitics, with only the new and resized cells placed and routed
+# again
+source [file join [file dirname [info script]] open.tcl]
+read_db $build_dir/12_route.odb
+read_timing_corners {SS FF}
+set_parasitics_model
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Extracted wires for both corners; the kit has one rule set
+set spef $build_dir/12_eco_extracted.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_constraints
+add_group_margins
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+
+# Cells before the repair, to find what it adds or resizes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+global_route -start_incremental
+
+# Hold first, which may take setup slack where a flop's output also feeds the
+# scan input of the next one, then setup with SLVT allowed
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
+repair_timing -setup -max_passes $repair_passes
+
+# Only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO cells added or resized: [llength $changed]"
+
+# Their nets lose their wires and are routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "ECO nets rerouted: $rerouted"
+global_route -end_incremental -allow_congestion
+set report_dir $build_dir/reports
+detailed_route -output_drc $report_dir/12_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+file delete $spef
+
+save_stage 12_eco
