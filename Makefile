@@ -103,7 +103,7 @@ $(B)/$(1)/$(1).lef $(foreach c,$(CORNERS),$(B)/$(1)/$(1)_$(c).lib) &: $(B)/$(1)/
 	$$(call run_logged,$(1),abstract_TT,CORNER=TT ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call openroad_run,$(1)) flow/abstract.tcl)
 	$$(call run_logged,$(1),abstract_FF,CORNER=FF ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call openroad_run,$(1)) flow/abstract.tcl)
 endef
-$(foreach p,$(PARTITIONS),$(eval $(call abstract_rule,$(p))))
+$(foreach l,$(LEVELS),$(eval $(call abstract_rule,$(l))))
 
 # Placed timing and area reports
 define report_rule
@@ -183,6 +183,21 @@ signoff: gds final-timing abstracts
 	done; \
 	$(MAKE) -k signoff-scripts four-state vt-share THREADS=$(THREADS) || status=1; \
 	exit $$status
+
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
+# SPEF at each corner and the SDC of each mode
+HANDOFF := $(B)/handoff
+.PHONY: handoff
+handoff: $(foreach l,$(LEVELS),$(B)/$(l)/final.gds $(B)/$(l)/$(l).lef $(foreach c,$(CORNERS),$(B)/$(l)/$(l)_$(c).lib))
+	@for level in $(LEVELS); do \
+	  rm -rf $(HANDOFF)/$$level; mkdir -p $(HANDOFF)/$$level; \
+	  cp $(B)/$$level/final.gds $(B)/$$level/$$level.lef $(B)/$$level/final.v $(HANDOFF)/$$level/; \
+	  for corner in $(CORNERS); do \
+	    cp $(B)/$$level/$${level}_$$corner.lib $(B)/$$level/final_$$corner.spef $(HANDOFF)/$$level/; \
+	  done; \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -R $(HANDOFF)
 
 include model/murphi/model.mk
 include eco/eco.mk

@@ -55,3 +55,30 @@ final-bench: $(FINAL)/kingman_acc.toml
 	$(SIGNOFF) run $(FINAL)/kingman_acc.toml --only design,bench -j $(FINAL_JOBS) --out $(FINAL)/so_bench
 
 FORCE:
+
+# The final bank through placement inside the base bank's outline and pins.
+# The stages are the base flow's own scripts; only stage 1 takes the base's
+# outline instead of sizing the core from the netlist.
+FINAL_BANK := $(FINAL)/acc_bank
+FINAL_PLACE_STAGES := 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair 9_detail
+final_openroad = LEVEL=acc_bank BUILD_DIR=$(FINAL_BANK) THREADS=$(THREADS) BASE_OUTLINE=$(B)/acc_bank/outline.tcl \
+  openroad -exit -no_init -threads $(THREADS)
+
+$(FINAL_BANK)/stamps/place: $(FINAL_BANK)/synth.v $(B)/acc_bank/outline.tcl FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(B)/acc_bank/outline.tcl eco/1_floorplan.tcl flow/open.tcl flow/platform.tcl \
+	  flow/settings/stack.tcl flow/settings/acc_bank.tcl $(wildcard constraints/acc_bank.*.sdc) \
+	  $(foreach s,$(FINAL_PLACE_STAGES),flow/$(s).tcl) flow/report.tcl
+
+$(FINAL_BANK)/9_detail.odb: $(FINAL_BANK)/stamps/place
+	@mkdir -p $(FINAL_BANK)/logs
+	$(final_openroad) eco/1_floorplan.tcl > $(FINAL_BANK)/logs/1_floorplan.log 2>&1
+	@for stage in $(FINAL_PLACE_STAGES); do \
+	  echo "final acc_bank: $$stage"; \
+	  $(final_openroad) flow/$$stage.tcl > $(FINAL_BANK)/logs/$$stage.log 2>&1 || { tail -n 20 $(FINAL_BANK)/logs/$$stage.log; exit 1; }; \
+	done
+	STAGE=9_detail $(final_openroad) flow/report.tcl > $(FINAL_BANK)/logs/report.log 2>&1
+
+# Placed timing, loop stages and utilization of the final bank beside the base's
+final-place: $(FINAL_BANK)/9_detail.odb $(B)/acc_bank/reports/9_detail_summary.txt
+	@echo "base:"; cat $(B)/acc_bank/reports/9_detail_summary.txt
+	@echo "final:"; cat $(FINAL_BANK)/reports/9_detail_summary.txt
