@@ -13,7 +13,7 @@ FINAL_PATCH := eco/stochastic_rounding/rtl.patch
 FINAL_TB_PATCH := eco/stochastic_rounding/tb.patch
 final_bank_files = $(shell $(PYTHON) scripts/design_files.py $(FINAL)/designs/acc_bank.json)
 
-.PHONY: final-rtl final-synth final-bench FORCE
+.PHONY: final-rtl final-synth final-bench final-place final-compare FORCE
 
 # Copy and patch, redone when the content of rtl/, the design files or the patch changes
 $(FINAL)/stamps/rtl: FORCE
@@ -82,3 +82,7 @@ $(FINAL_BANK)/9_detail.odb: $(FINAL_BANK)/stamps/place
 final-place: $(FINAL_BANK)/9_detail.odb $(B)/acc_bank/reports/9_detail_summary.txt
 	@echo "base:"; cat $(B)/acc_bank/reports/9_detail_summary.txt
 	@echo "final:"; cat $(FINAL_BANK)/reports/9_detail_summary.txt
+
+# Outline and pins of the final bank against the base, by the sign-off command
+final-compare: $(FINAL_BANK)/9_detail.odb
+	$(SIGNOFF) run eco/stochastic_rounding/acc_bank.toml --only frozen --out $(FINAL)/so_frozen
