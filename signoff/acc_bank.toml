@@ -35,6 +35,19 @@ what = "unread_input"
 names = ["upd_round", "sr_seed", "sr_seed_load"]
 reason = "the rounding-mode bit and the seed pins are used only by the final design's stochastic rounding, which must find them in place"
 
+[[allow]]
+what = "constant_output"
+names = ["blk_data[490]", "blk_data[491]", "blk_data[492]", "blk_data[493]", "blk_data[494]", "blk_data[495]",
+  "blk_data[496]", "blk_data[497]", "blk_data[498]", "blk_data[499]", "blk_data[500]", "blk_data[501]",
+  "blk_data[502]", "blk_data[503]", "blk_data[504]", "blk_data[505]", "blk_data[506]", "blk_data[507]",
+  "blk_data[508]", "blk_data[509]", "blk_data[510]", "blk_data[511]"]
+reason = "bits 42 to 63 of the exponent word are zero by the specification; blk_data carries the macro's whole 64-bit word"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every partition has the same test pins; the bank has no reset synchronizer for scan_mode to bypass"
+
 # Partition port budgets, derived in doc/plan.rst from the floorplan
 
 [[timing.port]]

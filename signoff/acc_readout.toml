@@ -24,6 +24,35 @@ module = "acc_readout_absmax"
 text = ["finite = (&significand_q && guard_q) ? 31'h00800000 : 31'h0;"]
 reason = "sums of FP32 inputs are multiples of 2^-149, so a magnitude in [2^-127, 2^-126) has at most 23 significant bits and its guard bit is always zero"
 
+[[allow]]
+what = "unread_input"
+names = ["blk0_data[490]", "blk0_data[491]", "blk0_data[492]", "blk0_data[493]", "blk0_data[494]", "blk0_data[495]",
+  "blk0_data[496]", "blk0_data[497]", "blk0_data[498]", "blk0_data[499]", "blk0_data[500]", "blk0_data[501]",
+  "blk0_data[502]", "blk0_data[503]", "blk0_data[504]", "blk0_data[505]", "blk0_data[506]", "blk0_data[507]",
+  "blk0_data[508]", "blk0_data[509]", "blk0_data[510]", "blk0_data[511]", "blk1_data[490]", "blk1_data[491]",
+  "blk1_data[492]", "blk1_data[493]", "blk1_data[494]", "blk1_data[495]", "blk1_data[496]", "blk1_data[497]",
+  "blk1_data[498]", "blk1_data[499]", "blk1_data[500]", "blk1_data[501]", "blk1_data[502]", "blk1_data[503]",
+  "blk1_data[504]", "blk1_data[505]", "blk1_data[506]", "blk1_data[507]", "blk1_data[508]", "blk1_data[509]",
+  "blk1_data[510]", "blk1_data[511]", "blk2_data[490]", "blk2_data[491]", "blk2_data[492]", "blk2_data[493]",
+  "blk2_data[494]", "blk2_data[495]", "blk2_data[496]", "blk2_data[497]", "blk2_data[498]", "blk2_data[499]",
+  "blk2_data[500]", "blk2_data[501]", "blk2_data[502]", "blk2_data[503]", "blk2_data[504]", "blk2_data[505]",
+  "blk2_data[506]", "blk2_data[507]", "blk2_data[508]", "blk2_data[509]", "blk2_data[510]", "blk2_data[511]",
+  "blk3_data[490]", "blk3_data[491]", "blk3_data[492]", "blk3_data[493]", "blk3_data[494]", "blk3_data[495]",
+  "blk3_data[496]", "blk3_data[497]", "blk3_data[498]", "blk3_data[499]", "blk3_data[500]", "blk3_data[501]",
+  "blk3_data[502]", "blk3_data[503]", "blk3_data[504]", "blk3_data[505]", "blk3_data[506]", "blk3_data[507]",
+  "blk3_data[508]", "blk3_data[509]", "blk3_data[510]", "blk3_data[511]"]
+reason = "bits 42 to 63 of each bank's exponent word are zero by the specification, and the readout reads only bits 0 to 41"
+
+[[allow]]
+what = "unread_input"
+names = ["blk0_valid", "blk1_valid", "blk2_valid", "blk3_valid"]
+reason = "the readout takes bank k's block in cycle 5 + k of every drain by its own schedule, and blk_valid, high in those cycles by the specification, adds nothing to it"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every partition has the same test pins; the readout has no reset synchronizer for scan_mode to bypass"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acc_readout.func.sdc"]

@@ -40,6 +40,13 @@ set repair_passes 10
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 
+# Hold repair may add up to 80% of the cells. Every mxu_ input has a hold
+# budget of 0 from the mean arrival of the top's registers, which sit about
+# 750 ps down the tree behind the partitions' own insertion delay, so OCV
+# alone asks for tens of ps on each of the 2,048 inputs; at 30% the repair
+# stopped (RSZ-0060) with -62 ps left.
+set hold_buffer_percent 80
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
