@@ -36,11 +36,10 @@ if {$mode eq "shift"} {
   puts "check_setup (shift), not judged:\n[string range $unconstrained 0 400]"
 }
 
-# Macros: inside the core, on the site grid, apart from each other
+# Macros: inside the core, on the site grid and the M4 tracks, apart from each other
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -51,8 +50,19 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro $name lies outside the core"
   }
-  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+  if {([$box xMin] - [$core xMin]) % $site_width} {
     lappend failures "macro $name is off the site grid"
+  }
+  # Vertically the macro follows the M4 tracks, which its pins must sit on
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+  set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - [lindex $tracks 0]) % $track_pitch} {
+      lappend failures "macro $name has pin [[$iterm getMTerm] getName] off the M4 tracks"
+    }
+    break
   }
 }
 for {set i 0} {$i < [llength $macros]} {incr i} {
