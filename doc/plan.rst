@@ -223,8 +223,11 @@ core is about 10,800 um2, or 44 by 245 um.
 The first placement (``runs/p1_placement.rst``) replaced these estimates. A bank holds 4,666 um2 of cells and
 2,247 um2 of macros, so at 51% its core is 239.76 by 57.24 um. We widened the bank rather than making it taller,
 which keeps the stack of four banks at 257 um and the die near-square at 315 by 275 um. The readout holds
-3,786 um2 of cells, and at 54% beside the stack its core is 49.41 by 254.88 um. The outlines are fixed at RTL
-freeze.
+3,786 um2 of cells, and at 54% beside the stack its core would be 49.41 by 254.88 um. That outline did not
+route (``runs/r1_readout_congestion.rst``): a column of the stack's full height carries the gather of four
+blocks and the line traffic to both buffer macros vertically, and its vertical layers ran at 65 to 81% of their
+tracks. The readout core is therefore 58.05 um wide, about 47% utilized, which widens the die to 323.73 um. The
+outlines are fixed at RTL freeze.
 
 Power and layers
 ----------------

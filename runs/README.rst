@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run of the flow on every level, from the commit named. Timing is at SS (0.63 V, 100 C) with scan
-flops, clock gates, 5% OCV, 10% on the SRAM macros and 38 ps of setup uncertainty, with ideal clocks, because no
-level has a clock tree yet. Overflow and DRC need routing, which has not been run. Area is the standard-cell
+Each row is one run of the flow on a level, from the commit named in its record. Up to placement, timing is at
+SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the SRAM macros, 38 ps of setup uncertainty and
+ideal clocks. From the clock tree on, clocks are propagated and hold is read at FF. Area is the standard-cell
 area without fill and taps, and utilization is that area plus the macros inside the level's own core.
 
 .. list-table::
@@ -79,7 +79,6 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - 2,878
      - see note
-
    * - P2
      - ``acc_readout``
      - detailed placement, then a trial global route
@@ -101,8 +100,62 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - 4,666
      - 50.4%
 
+   * - R1
+     - ``acc_readout``
+     - trial global routes of five floorplans
+     - n/a
+     - n/a
+     - not run
+     - 76,446 down to 914
+     - not run
+     - 3,792
+     - 54.9% to 46%
+   * - F1
+     - ``acc_bank``
+     - detailed route, first pass, not converged
+     - -7.4 after global route
+     - -26.6
+     - -195.4 after global route
+     - 54
+     - 19,985
+     - 5,170
+     - 50.4% placed
+   * - F1
+     - ``acc_readout``
+     - detailed route, first pass, not converged
+     - +5.2 after global route
+     - 0
+     - -39.7 after global route
+     - 1,192
+     - 21,968
+     - 4,150
+     - 46.9% placed
+   * - F1
+     - ``kingman_acc``
+     - global route, stopped on its overflow limit
+     - -108.2 after the tree
+     - -4,612.5
+     - -31.5 after the tree
+     - 46,041
+     - not run
+     - 4,076
+     - see note
+   * - F0
+     - ``acc_bank`` (final design)
+     - detailed placement in the base outline
+     - +107.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,125
+     - 53.7%
+
 The top's utilization of 87% counts the partitions as macros and so says nothing about its own logic, which sits in
 the ingress column and the control strip.
 
-Records: :doc:`p1_placement` (the first placement of every level) and :doc:`cell_counts` (the choice of
-``ACC_WIDTH``).
+Records: :doc:`p1_placement` (the first placement of every level), :doc:`cell_counts` (the choice of
+``ACC_WIDTH``), :doc:`r1_readout_congestion` (the readout's floorplan against its global route),
+:doc:`f1_first_pass` (the first run of every level through routing) and :doc:`f0_final_trial` (the final
+design placed in the base outline). F1's bank and readout WNS and TNS include the bank's 187 ps loop-stage
+reserve on its loop registers; the top's F1 figures rest on partition views of their clock-tree stage.

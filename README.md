@@ -14,36 +14,48 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 ## Status
 
-This is the trial netlist. Every level is synthesized and placed at the specification's clock, the testbench
-passes on the RTL, and the flow stops at detailed placement. Nothing is routed yet, so nothing is signed off: no
-level has a SIGNOFF PASS. The testbench figures come from commit c7e951e; the
-mutant score from a CI run on commit 257cbf1 (the RTL then differed only in the readout's credit counter and a
-packed array); placement P1 from commit 4be80b0 and the readout's P2 from c7e951e (runs named in
-[runs/README.rst](runs/README.rst)). The top has not been placed again since P1.
+This is the first full pass. The flow now has every stage from the netlist to GDS (scan, clock tree, global and
+detailed routing, an ECO on the routed database, extraction, GDS), and `make signoff` runs the sign-off command and
+the project's own checks after it. In this pass the partitions reached detailed routing, which had not converged
+when the work landed, and the top stopped at global route. No level has a full sign-off run or a SIGNOFF PASS, so
+nothing is signed off. The layout figures of this pass come from
+commit 8581277 for the partitions and 52f2763 for the top (run F1 in [runs/README.rst](runs/README.rst)), the
+final design's from b6170af, and the testbench, coverage and mutant figures from commit dc2b528.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput (`bench_accum_per_cycle`) | 64 a cycle | 64.0 | `signoff --only bench`, `test=workload` |
 | Workload throughput with drains | bound 56.7 for the tile mix | 57.96 | `test=workload` |
 | Testbench runs | all pass | 12 of 12 pass | `signoff --only bench` |
+| Coverage, top | 90% of lines and branches | 99.9% and 99.1% (100% with 3 exclusions) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| Placed WNS at SS, `acc_bank` | no worse than -62 ps | +144 ps | [run P1](runs/p1_placement.rst) |
-| Loop-stage slack, `acc_bank` | 187 ps each | 211, 198, 217 ps | [run P1](runs/p1_placement.rst) |
-| Placed WNS at SS, `acc_readout` | no worse than -62 ps | +2.5 ps | [run P2](runs/p1_placement.rst) |
-| Placed WNS at SS, `kingman_acc` | no worse than -62 ps | +13 ps | [run P1](runs/p1_placement.rst) |
-| Utilization, bank / readout | 51% / 54% | 50.4% / 54.9% | runs [P1 and P2](runs/p1_placement.rst) |
-| SLVT share, bank / readout / top | at most 32% | 0.7% / 0.0% / 0.1% | [run P1](runs/p1_placement.rst) |
+| Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9, top +47.9 ps | run F1 |
+| Loop-stage slack, bank, placed | 187 ps each | 187.8, 190.5, 213.6 ps | run F1 |
+| Setup / hold WNS after the clock tree | not negative | bank +4.8 / +6.8, readout +48.2 / +8.3 ps | run F1 |
+| Setup / hold WNS after global route | not negative | bank -7.4 / -195, readout +5.2 / -40 ps | run F1, hold left to the ECO stage |
+| Global-route overflow | none | bank 54, readout 1,192, top 46,041 edges (stopped) | run F1 |
+| Detailed route | no violation | not converged: bank 19,985, readout 21,968 after the first pass | run F1 |
+| Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
+| SLVT share, bank / readout / top | at most 32% | 2.7% / 0.0% / 0.0% | `scripts/vt_share.py` after global route (top placed) |
+| Scan chains | shift through every chain | 24 of 24 on the placed netlists; bank's 4 after global route | `scripts/scan_shift` |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
-| Global-route overflow, bank | none | 0 | [run P2](runs/p1_placement.rst) |
-| Global-route overflow, readout | none | overflow left after the first pass; not finished at landing | [run P2](runs/p1_placement.rst) |
-| Routing, IR drop, DRC, LVS, hold, sign-off | per level | not run | first full pass, next |
+| Final design, bank | in the base outline and pins, 55% | 53.7%, loop stages 202 / 194 / 202 ps, outline and pins unchanged | [run F0](runs/f0_final_trial.rst) |
+| IR drop, DRC, LVS, extracted timing, sign-off | per level | not run: no level finished routing | run F1 |
 
-Closed: the specification, the Murphi models of the row protocol and the bank pipeline, the reference model,
-the RTL of every level at full size, the testbench and its mutant score, placed timing within the margin on every
-level. Open: the cell count is 56% above the estimate (see [runs/cell_counts.rst](runs/cell_counts.rst)), clock
-trees, routing, extraction, every layout and timing sign-off check, coverage, gate-level simulation, the project's
-own scan, four-state and flat-timing scripts, and the final RTL drop. The open items are listed in
-[signoff/pending](signoff/pending).
+Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
+the RTL of every level at full size; the testbench with 99.9% line and 99.1% branch coverage at the top (100%
+with three reasoned exclusions) and its mutant score; the final design's RTL and testbench patches in `eco/`,
+and its placement inside the base bank's outline and pins.
+
+Open, each with its figure and cause in [signoff/pending](signoff/pending): detailed routing of both
+partitions, which had about 20,000 violations after its first pass and was still running at landing, and with it the ECO, extraction, GDS and every check that needs a routed
+layout, at every level; the top, whose global route on views of the partitions' clock-tree stage overflowed by 46,041 edges, because
+its `fab_` port buffers sit in the control strip and its hold buffers crowd the ingress column; hold
+after global route (bank -195 ps, readout -40 ps), left to the ECO stage; the top's clock tree, whose arrivals
+spread from 443 to 972 ps and which took 16,269 hold buffers; the readout's utilization (46.9% against 54%,
+because the 54% outline did not route, see [run R1](runs/r1_readout_congestion.rst)); the cell count, 56% over
+the estimate; the final design's thirteenth testbench run, one more than sign-off accepts. RTL freeze is not
+declared, because no level has been routed and no run has yet asked for its last RTL changes.
 
 ## Tools
 
@@ -65,6 +77,16 @@ bank through global placement with its checks, and `signoff run --early` on ever
 | `make reports` | timing and utilization summaries of the placed levels |
 | `make model` | the two Murphi models (outside CI) |
 | `make ci-place` | the bank through global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
+| `make gds` | every level through clock tree, routing, ECO and final views to GDS, partitions first |
+| `make final-timing` | routed timing of every level in each mode at SS and FF |
+| `make signoff` | `make gds`, then `signoff run` on every level, partitions first, then the project's own checks |
+| `make signoff-scripts` | scan shift through every chain, flat timing, utilization, channels and port clock skew |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level under `build/handoff` |
+| `make power-sources` | the top's bump feed points, written to `signoff/kingman_acc.power.toml` |
+| `make final-rtl final-synth final-bench final-place final-compare` | the final design: patched copy, synthesis, testbench, placement in the base outline, outline and pin comparison |
+
+`make signoff` has not yet run to its end: in this pass detailed routing of the partitions was still running
+after about an hour and a half at 8 threads each, so its total time is not known.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
