@@ -125,6 +125,6 @@ On the global-route databases of both partitions, ``signoff run --only placement
 42 to 63 as constant outputs of the bank and unread inputs of the readout, the readout's unread ``blk_valid`` and
 both partitions' unread ``scan_mode``. These are listed under ``[[allow]]`` with their reasons, and structure then
 passed on both. ``sdc``, ``constrained`` and ``exceptions`` could not run, because the command extracts the layout
-first and found no routed net. The scan shift simulation passed on all four chains of the bank's global-route
+first and found no routed net. The scan shift simulation passed on the four chains of each partition's global-route
 netlist, which holds the hold buffers on its scan paths.
 

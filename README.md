@@ -37,7 +37,7 @@ final design's from b6170af, and the testbench, coverage and mutant figures from
 | Detailed route | no violation | not converged: bank 19,985, readout 21,968 after the first pass | run F1 |
 | Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
 | SLVT share, bank / readout / top | at most 32% | 2.7% / 0.0% / 0.0% | `scripts/vt_share.py` after global route (top placed) |
-| Scan chains | shift through every chain | 24 of 24 on the placed netlists; bank's 4 after global route | `scripts/scan_shift` |
+| Scan chains | shift through every chain | 24 of 24 on the placed netlists; the partitions' 8 again after global route | `scripts/scan_shift` |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Final design, bank | in the base outline and pins, 55% | 53.7%, loop stages 202 / 194 / 202 ps, outline and pins unchanged | [run F0](runs/f0_final_trial.rst) |
 | IR drop, DRC, LVS, extracted timing, sign-off | per level | not run: no level finished routing | run F1 |
