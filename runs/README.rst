@@ -117,7 +117,7 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - -26.6
      - -195.4 after global route
      - 54
-     - 19,985
+     - 4,120 after 2 passes
      - 5,170
      - 50.4% placed
    * - F1
@@ -127,7 +127,7 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - 0
      - -39.7 after global route
      - 1,192
-     - 21,968
+     - 6,061 after 2 passes
      - 4,150
      - 46.9% placed
    * - F1

@@ -34,7 +34,7 @@ final design's from b6170af, and the testbench, coverage and mutant figures from
 | Setup / hold WNS after the clock tree | not negative | bank +4.8 / +6.8, readout +48.2 / +8.3 ps | run F1 |
 | Setup / hold WNS after global route | not negative | bank -7.4 / -195, readout +5.2 / -40 ps | run F1, hold left to the ECO stage |
 | Global-route overflow | none | bank 54, readout 1,192, top 46,041 edges (stopped) | run F1 |
-| Detailed route | no violation | not converged: bank 19,985, readout 21,968 after the first pass | run F1 |
+| Detailed route | no violation | not converged at landing: bank 19,985 then 4,120, readout 21,968 then 6,061 after two passes | run F1 |
 | Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
 | SLVT share, bank / readout / top | at most 32% | 2.7% / 0.0% / 0.0% | `scripts/vt_share.py` after global route (top placed) |
 | Scan chains | shift through every chain | 24 of 24 on the placed netlists; the partitions' 8 again after global route | `scripts/scan_shift` |
@@ -48,7 +48,7 @@ with three reasoned exclusions) and its mutant score; the final design's RTL and
 and its placement inside the base bank's outline and pins.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): detailed routing of both
-partitions, which had about 20,000 violations after its first pass and was still running at landing, and with it the ECO, extraction, GDS and every check that needs a routed
+partitions, which had about 20,000 violations after its first pass and 4,100 and 6,100 after its second and was still running at landing, and with it the ECO, extraction, GDS and every check that needs a routed
 layout, at every level; the top, whose global route on views of the partitions' clock-tree stage overflowed by 46,041 edges, because
 its `fab_` port buffers sit in the control strip and its hold buffers crowd the ingress column; hold
 after global route (bank -195 ps, readout -40 ps), left to the ECO stage; the top's clock tree, whose arrivals
