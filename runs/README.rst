@@ -117,7 +117,7 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - -26.6
      - -195.4 after global route
      - 54
-     - 4,120 after 2 passes
+     - 3,267 after 3 passes
      - 5,170
      - 50.4% placed
    * - F1

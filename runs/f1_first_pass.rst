@@ -85,9 +85,9 @@ edges, so the count comes from pin access among dense cells rather than from a l
    [INFO DRT-0199]   Number of violations = 21968.
    eolKeepOut           0   4695      0   1449      0   1334      0    246      0    105
 
-The second pass left 4,120 violations in the bank and 6,061 in the readout. The third pass was still running
-at landing, so nothing reached the ECO, extraction or GDS, and no sign-off check that needs a routed layout has
-run. We did not stop it, because the count was falling by a factor of four a pass.
+The second pass left 4,120 violations in the bank and 6,061 in the readout, and the bank's third 3,267. The
+next passes were still running at landing, so nothing reached the ECO, extraction or GDS, and no sign-off check that needs a routed layout has
+run. We did not stop it, because the count was still falling.
 
 Top
 ---

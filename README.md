@@ -34,7 +34,7 @@ final design's from b6170af, and the testbench, coverage and mutant figures from
 | Setup / hold WNS after the clock tree | not negative | bank +4.8 / +6.8, readout +48.2 / +8.3 ps | run F1 |
 | Setup / hold WNS after global route | not negative | bank -7.4 / -195, readout +5.2 / -40 ps | run F1, hold left to the ECO stage |
 | Global-route overflow | none | bank 54, readout 1,192, top 46,041 edges (stopped) | run F1 |
-| Detailed route | no violation | not converged at landing: bank 19,985 then 4,120, readout 21,968 then 6,061 after two passes | run F1 |
+| Detailed route | no violation | not converged at landing: bank 19,985, 4,120, 3,267 after three passes, readout 21,968, 6,061 after two | run F1 |
 | Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
 | SLVT share, bank / readout / top | at most 32% | 2.7% / 0.0% / 0.0% | `scripts/vt_share.py` after global route (top placed) |
 | Scan chains | shift through every chain | 24 of 24 on the placed netlists; the partitions' 8 again after global route | `scripts/scan_shift` |
