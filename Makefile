@@ -40,6 +40,7 @@ EXTRA_acc_readout_3_pins := $(B)/acc_bank/pins.txt
 TOP_VIEWS := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p).lef $(foreach c,$(CORNERS),$(B)/$(p)/$(p)_$(c).lib))
 $(foreach s,$(STAGES),$(eval EXTRA_kingman_acc_$(s) := $(TOP_VIEWS)))
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_7_place += $(B)/$(l)/sync_stages.txt))
+EXTRA_kingman_acc_10_cts += flow/spine.tcl flow/gate_split.tcl
 
 # One timed run of a tool, its log kept beside the results
 define run_logged

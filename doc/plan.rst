@@ -192,8 +192,8 @@ about 240 by 260 um at the estimated areas (0.15 um2 a cell, to be replaced by t
      - Place
      - Contents
    * - ingress column
-     - west edge, about 8 um wide, the bank stack's height
-     - 2,059 ingress flops, each beside its pin, with their own clock spine
+     - west edge, 13.5 um wide, the bank stack's height
+     - 2,059 ingress flops, each beside its pin, and the clock spine to the banks
    * - banks
      - four partitions stacked north (``u_bank0``) to south (``u_bank3``), about about 240 by 57 um each, with plain
        channels of at most 12 um
@@ -228,6 +228,19 @@ route (``runs/r1_readout_congestion.rst``): a column of the stack's full height 
 blocks and the line traffic to both buffer macros vertically, and its vertical layers ran at 65 to 81% of their
 tracks. The readout core is therefore 58.05 um wide, about 47% utilized, which widens the die to 323.73 um. The
 outlines are fixed at RTL freeze.
+
+Clock trees
+-----------
+
+Each partition builds its own tree, with its SRAMs taken off the tree builder's macro tree and hung on the
+nearest leaf of the register tree. At the top, the builder's macro tree reached the partitions' clock pins only
+after about 470 ps at SS, so the partitions are fed by a spine instead. It runs from the ``core_clk`` port up
+the ingress column, with one buffer level with each bank's clock pin, and along the control strip to the
+readout's pin. Each branch is padded with buffers until the partitions' registers (pin arrival plus the
+insertion delay in the partition's view) are clocked within about 15 ps of each other. The tree builder then
+serves only the top's own registers, and its root is delayed until their mean arrival meets the partitions'.
+Clock gates over 128 registers (the four ingress slice gates) are split by location before the tree, because a
+deep tree under one gate clocks the gate too far ahead of its enable.
 
 Power and layers
 ----------------

@@ -21,6 +21,24 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
+# Partitions off the tree too, at the top. The builder put them on one tree
+# with the clock gates and reached them only after 470 ps, so they get a spine
+# of their own once the tree is built.
+set partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $partition_views [[$inst getMaster] getName]] < 0} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} continue
+    lappend partition_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+
+if {[info exists clock_gate_fanout]} {
+  source $flow_dir/gate_split.tcl
+}
+
 # Tree
 # Dummy loads are left out: with two corners loaded the builder finds no
 # layout for its dummy cell (CTS-0118).
@@ -97,6 +115,10 @@ foreach entry $macro_clock_pins {
     [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+if {[llength $partition_clock_pins]} {
+  source $flow_dir/spine.tcl
+}
+
 # Port budgets now count from the tree's mean arrival
 estimate_parasitics -placement
 read_constraints
@@ -114,7 +136,11 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 estimate_parasitics -placement
+if {$tree_hold_delay_cells} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

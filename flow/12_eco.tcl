@@ -35,7 +35,9 @@ global_route -start_incremental
 
 # Hold first, which may take setup slack where a flop's output also feeds the
 # scan input of the next one, then setup with SLVT allowed
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_delay_cells
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -setup -max_passes $repair_passes
@@ -60,9 +62,35 @@ foreach inst [$block getInsts] {
 }
 puts "ECO cells added or resized: [llength $changed]"
 
-# Their nets lose their wires and are routed again
-set rerouted 0
+# Their nets lose their wires and are routed again, and so do the nets of
+# the cells that abut them. A new cell can cover the access point of a
+# neighbour's pin, and the router then stops on that untouched net
+# (DRT-1231).
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set bin [expr {[$box xMin] / 2000}]} {$bin <= [$box xMax] / 2000} {incr bin} {
+    dict lappend row_cells [$box yMin],$bin $inst
+  }
+}
+set touched [dict create]
 foreach inst $changed {
+  set box [$inst getBBox]
+  dict set touched [$inst getName] $inst
+  for {set bin [expr {[$box xMin] / 2000}]} {$bin <= [$box xMax] / 2000} {incr bin} {
+    if {![dict exists $row_cells [$box yMin],$bin]} continue
+    foreach other [dict get $row_cells [$box yMin],$bin] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - 200 && [$other_box xMin] <= [$box xMax] + 200} {
+        dict set touched [$other getName] $other
+      }
+    }
+  }
+}
+puts "ECO cells whose nets are rerouted: [dict size $touched]"
+set rerouted 0
+dict for {name inst} $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue

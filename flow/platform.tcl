@@ -61,6 +61,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_margin 10
 set hold_buffer_percent 30
 
+# Hold repair may also use the kit's delay cells, which the xp pattern above
+# bars. One of them gives several buffers' delay on an input that needs tens
+# of ps.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# They serve every repair on the routed database, and the repair at the
+# clock tree of a level that sets this
+set tree_hold_delay_cells 0
+
 # Filler cells. Decap cells are left out, because placed after routing they
 # can break the spacing to wires.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

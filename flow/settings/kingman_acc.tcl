@@ -1,8 +1,14 @@
 # Top-level settings by stage
 source [file join [file dirname [info script]] stack.tcl]
 
-# Floorplan: the partitions' outlines, the ingress column and the control strip
+# Floorplan: the partitions' outlines, the ingress column west of the stack,
+# the control strip south of it and the gap before the readout. The ingress
+# column holds 2,048 input buffers and staging flops with their hold cells;
+# at 10.8 um its global route overflowed.
 set core_margin {2.16 2.16}
+set ingress_width 13.5
+set control_height 14.04
+set readout_gap 6.48
 set level_macros {}
 set partition_views {acc_bank acc_readout}
 
@@ -40,12 +46,18 @@ set repair_passes 10
 set clock_cluster_size 16
 set clock_cluster_diameter 20
 
-# Hold repair may add up to 80% of the cells. Every mxu_ input has a hold
-# budget of 0 from the mean arrival of the top's registers, which sit about
-# 750 ps down the tree behind the partitions' own insertion delay, so OCV
-# alone asks for tens of ps on each of the 2,048 inputs; at 30% the repair
-# stopped (RSZ-0060) with -62 ps left.
+# Clock gates over this many registers are split before the tree, which
+# otherwise built four levels under each ingress slice gate and clocked the
+# gate that much ahead of its enable register
+set clock_gate_fanout 128
+
+# Every mxu_ input has a hold budget of 0 from the registers' mean arrival,
+# about 570 ps down the tree at SS, so OCV alone asks for tens of ps on each
+# of the 2,048 inputs. The kit's delay cells serve that with one cell an
+# input where buffers took several (16,269 buffers with the stock tree, and
+# RSZ-0060 at a limit of 30%).
 set hold_buffer_percent 80
+set tree_hold_delay_cells 1
 
 # Routing
 set min_routing_layer M2
