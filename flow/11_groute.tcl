@@ -9,17 +9,22 @@ file mkdir $report_dir
 # Congestion is allowed here and judged from the report: without it the
 # router spent an hour on the bank's last 40 overflowing edges, dropping the
 # clock nets' spacing rules round by round. Detailed route clears that much.
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $report_dir/11_groute_congestion.rpt
+# The router writes the congestion report only when edges overflow, so an
+# old one is removed first
+set report $report_dir/11_groute_congestion.rpt
+file delete $report
+global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $report
 
 # Overflowing edges, summed from the report, against what detailed route can
 # take
 set overflow 0
-set handle [open $report_dir/11_groute_congestion.rpt]
-foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-  incr overflow $amount
+if {[file exists $report]} {
+  set handle [open $report]
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+    incr overflow $amount
+  }
+  close $handle
 }
-close $handle
 puts "Global route overflow: $overflow"
 if {$overflow > 2000} {
   error "global route overflow $overflow is over 2000; see the congestion report"

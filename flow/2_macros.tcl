@@ -158,6 +158,26 @@ switch $level {
     # Readout flush with the east edge, beside the stack
     set readout_w [expr {[[$readout getMaster] getWidth] / double($dbu)}]
     place_fixed $readout [snap_down [expr {$core_x1 - $readout_w}] 0.054] $stack_y0
+
+    # The channels between the banks and beside the readout are plain wiring
+    # channels. Top cells placed there were joined to the control strip across
+    # the banks, and the global route overflowed over the banks.
+    set bank_x0 [expr {$core_x0 + $ingress_width}]
+    set bank_x1 [expr {$bank_x0 + [[[ord::get_db] findMaster acc_bank] getWidth] / double($dbu)}]
+    set stack_y1 [expr {$stack_y0 + $bank_count * $bank_h + ($bank_count - 1) * $stack_channel}]
+    set readout_x0 [expr {[[$readout getBBox] xMin] / double($dbu)}]
+    set channels [list [list $bank_x1 $stack_y0 $readout_x0 $core_y1]]
+    for {set index 1} {$index < $bank_count} {incr index} {
+      set y [expr {$stack_y0 + $index * $bank_h + ($index - 1) * $stack_channel}]
+      lappend channels [list $bank_x0 $y $bank_x1 [expr {$y + $stack_channel}]]
+    }
+    lappend channels [list $bank_x0 $stack_y1 $bank_x1 $core_y1]
+    foreach channel $channels {
+      lassign [lmap value $channel {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+      }
+    }
   }
 }
 
