@@ -104,7 +104,9 @@ dict for {name inst} $touched {
 puts "ECO nets rerouted: $rerouted"
 global_route -end_incremental -allow_congestion
 set report_dir $build_dir/reports
-detailed_route -output_drc $report_dir/12_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# Two passes, as in stage 12
+set route_passes 2
+detailed_route -output_drc $report_dir/12_eco_drc.rpt -droute_end_iter [expr {min($route_passes, $route_iterations)}] -verbose 1
 
 filler_placement $filler_cells
 global_connect
