@@ -65,28 +65,51 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# The macros' pins lie on M4 at the track pitch, so the macro is moved by
-# less than a pitch until their centres sit on M4 tracks. Off the tracks, the
-# detailed router found no access to them (DRT-0255).
-proc place_fixed {inst x y {orientation R0}} {
+# Macro pins lie on M4 (and a partition's also on M5) at the track pitch, so
+# the macro is moved by less than a pitch until the centre of its first M4 pin
+# sits on an M4 track, and that of its first M5 pin on an M5 track. Off the
+# tracks, the detailed router found no access to them (DRT-0255 at the SRAMs,
+# DRT-0073 at the readout's clock pin).
+proc pin_layer {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+  return ""
+}
+
+proc track_shift {centre layer axis} {
   global block
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  set layer [[ord::get_db] getTech]
-  set tracks [[$block findTrackGrid [$layer findLayer M4]] getGridY]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set tracks [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
   set first [lindex $tracks 0]
   set pitch [expr {[lindex $tracks 1] - $first}]
+  set offset [expr {($centre - $first) % $pitch}]
+  return [expr {$offset * 2 < $pitch ? -$offset : $pitch - $offset}]
+}
+
+proc place_fixed {inst x y {orientation R0}} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set shift_x 0
+  set shift_y 0
+  set found {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} continue
+    set layer [pin_layer $iterm]
+    if {$layer ni {M4 M5} || $layer in $found} continue
+    lappend found $layer
     set box [$iterm getBBox]
-    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    set offset [expr {($centre - $first) % $pitch}]
-    if {$offset} {
-      set shift [expr {$offset * 2 < $pitch ? -$offset : $pitch - $offset}]
-      lassign [$inst getLocation] location_x location_y
-      $inst setPlacementStatus PLACED
-      $inst setLocation $location_x [expr {$location_y + $shift}]
+    if {$layer eq "M4"} {
+      set shift_y [track_shift [expr {([$box yMin] + [$box yMax]) / 2}] M4 y]
+    } else {
+      set shift_x [track_shift [expr {([$box xMin] + [$box xMax]) / 2}] M5 x]
     }
-    break
+  }
+  if {$shift_x || $shift_y} {
+    lassign [$inst getLocation] location_x location_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$location_x + $shift_x}] [expr {$location_y + $shift_y}]
   }
   $inst setPlacementStatus FIRM
 }
