@@ -128,7 +128,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Legal again before repair
-detailed_placement
+detailed_placement -max_displacement {80 80}
 
 # Setup at SS, with SLVT allowed, then hold, which sees both corners
 estimate_parasitics -placement
@@ -141,7 +141,7 @@ if {$tree_hold_delay_cells} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
-detailed_placement
+detailed_placement -max_displacement {80 80}
 optimize_mirroring
 check_placement -verbose
 

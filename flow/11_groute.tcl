@@ -40,7 +40,7 @@ report_worst_slack -min
 # Slew, capacitance and fanout, then legal again
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {80 80}
 global_route -end_incremental -allow_congestion
 
 # Setup. Hold was repaired with the tree and is repaired again on the routed
@@ -50,7 +50,7 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {80 80}
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing

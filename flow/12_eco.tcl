@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {80 80}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED

@@ -68,4 +68,4 @@ foreach gate [$block getInsts] {
   incr split_gates
 }
 puts "Clock gates split: $split_gates"
-detailed_placement
+detailed_placement -max_displacement {80 80}
