@@ -104,8 +104,9 @@ dict for {name inst} $touched {
 puts "ECO nets rerouted: $rerouted"
 global_route -end_incremental -allow_congestion
 set report_dir $build_dir/reports
-# Two passes, as in stage 12
-set route_passes 2
+# One pass: it reroutes the changed nets and works once more on what stage 12
+# left
+set route_passes 1
 detailed_route -output_drc $report_dir/12_eco_drc.rpt -droute_end_iter [expr {min($route_passes, $route_iterations)}] -verbose 1
 
 filler_placement $filler_cells
