@@ -65,11 +65,12 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# Macro pins lie on M4 (and a partition's also on M5) at the track pitch, so
-# the macro is moved by less than a pitch until the centre of its first M4 pin
-# sits on an M4 track, and that of its first M5 pin on an M5 track. Off the
-# tracks, the detailed router found no access to them (DRT-0255 at the SRAMs,
-# DRT-0073 at the readout's clock pin).
+# Macro pins must sit on the routing tracks, or the detailed router finds no
+# access to them (DRT-0255 at the SRAMs, DRT-0073 at the readout's clock pin,
+# and off-track M6 pins of the partitions gave 13,000 rect-only violations at
+# the top). After placing, a macro moves by the smallest amount that puts the
+# centre of its first pin on each layer on a track of that layer, M4 and M6
+# upward and M5 across.
 proc pin_layer {iterm} {
   foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
@@ -79,33 +80,59 @@ proc pin_layer {iterm} {
   return ""
 }
 
-proc track_shift {centre layer axis} {
-  global block
-  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
-  set tracks [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
-  set first [lindex $tracks 0]
-  set pitch [expr {[lindex $tracks 1] - $first}]
-  set offset [expr {($centre - $first) % $pitch}]
-  return [expr {$offset * 2 < $pitch ? -$offset : $pitch - $offset}]
+# Smallest shift (dbu, positive first) that puts every centre on its grid;
+# each entry is {centre first_track pitch}
+proc track_shift {entries} {
+  if {![llength $entries]} {
+    return 0
+  }
+  set reach 0
+  foreach entry $entries {
+    set reach [expr {max($reach, [lindex $entry 2])}]
+  }
+  set reach [expr {$reach * [llength $entries]}]
+  for {set distance 0} {$distance <= $reach} {incr distance} {
+    foreach shift [list $distance [expr {-$distance}]] {
+      set fits 1
+      foreach entry $entries {
+        lassign $entry centre first pitch
+        if {($centre + $shift - $first) % $pitch} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        return $shift
+      }
+    }
+  }
+  error "no shift puts the pins on every layer's tracks"
 }
 
 proc place_fixed {inst x y {orientation R0}} {
+  global block
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  set shift_x 0
-  set shift_y 0
+  set tech [[ord::get_db] getTech]
+  set across {}
+  set upward {}
   set found {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} continue
     set layer [pin_layer $iterm]
-    if {$layer ni {M4 M5} || $layer in $found} continue
+    if {$layer ni {M4 M5 M6} || $layer in $found} continue
     lappend found $layer
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
     set box [$iterm getBBox]
-    if {$layer eq "M4"} {
-      set shift_y [track_shift [expr {([$box yMin] + [$box yMax]) / 2}] M4 y]
+    if {$layer eq "M5"} {
+      set tracks [$grid getGridX]
+      lappend across [list [expr {([$box xMin] + [$box xMax]) / 2}] [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
     } else {
-      set shift_x [track_shift [expr {([$box xMin] + [$box xMax]) / 2}] M5 x]
+      set tracks [$grid getGridY]
+      lappend upward [list [expr {([$box yMin] + [$box yMax]) / 2}] [lindex $tracks 0] [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
     }
   }
+  set shift_x [track_shift $across]
+  set shift_y [track_shift $upward]
   if {$shift_x || $shift_y} {
     lassign [$inst getLocation] location_x location_y
     $inst setPlacementStatus PLACED
