@@ -71,4 +71,7 @@ set tree_hold_delay_cells 0
 
 # Filler cells. Decap cells are left out, because placed after routing they
 # can break the spacing to wires.
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Every Vt needs its own filler, since the placer fills beside each cell with
+# the filler of its implant (DPL-0050 with LVT fillers only).
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
