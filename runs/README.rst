@@ -140,6 +140,26 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - 4,076
      - see note
+   * - F2
+     - ``kingman_acc``
+     - global route on the partitions' clock-tree views; detailed route running at landing
+     - -31.9 after global route
+     - -152.9
+     - +5.8 after global route
+     - 0
+     - not finished
+     - not read
+     - see note
+   * - F2
+     - ``acc_bank``, ``acc_readout``
+     - detailed route again from F1's global route, two passes
+     - as F1
+     - as F1
+     - as F1
+     - as F1
+     - running at landing
+     - as F1
+     - as F1
    * - F0
      - ``acc_bank`` (final design)
      - detailed placement in the base outline
@@ -156,6 +176,7 @@ the ingress column and the control strip.
 
 Records: :doc:`p1_placement` (the first placement of every level), :doc:`cell_counts` (the choice of
 ``ACC_WIDTH``), :doc:`r1_readout_congestion` (the readout's floorplan against its global route),
-:doc:`f1_first_pass` (the first run of every level through routing) and :doc:`f0_final_trial` (the final
-design placed in the base outline). F1's bank and readout WNS and TNS include the bank's 187 ps loop-stage
+:doc:`f1_first_pass` (the first run of every level through routing), :doc:`f2_second_pass` (the top's
+spine and floorplan, and the bounded route of the partitions) and :doc:`f0_final_trial` (the final design placed
+in the base outline). F1's bank and readout WNS and TNS include the bank's 187 ps loop-stage
 reserve on its loop registers; the top's F1 figures rest on partition views of their clock-tree stage.

@@ -7,20 +7,21 @@ and written to the fabric as 512-bit lines. Software arms tiles over AHB-Lite. T
 800 MHz at SS (0.63 V, 100 C) with OCV, as four hardened bank partitions (`acc_bank`), one readout partition
 (`acc_readout`) and the top (`kingman_acc`).
 
-![Placed top level: ingress column on the west, four banks, readout on the east, control strip in the south](runs/kingman_acc_placed.png)
-
 The specification is [doc/interface.rst](doc/interface.rst), the plan with floorplan, clocking and budgets is
 [doc/plan.rst](doc/plan.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-This is the first full pass. The flow now has every stage from the netlist to GDS (scan, clock tree, global and
-detailed routing, an ECO on the routed database, extraction, GDS), and `make signoff` runs the sign-off command and
-the project's own checks after it. In this pass the partitions reached detailed routing, which had not converged
-when the work landed, and the top stopped at global route. No level has a full sign-off run or a SIGNOFF PASS, so
-nothing is signed off. The layout figures of this pass come from
-commit 8581277 for the partitions and 52f2763 for the top (run F1 in [runs/README.rst](runs/README.rst)), the
-final design's from b6170af, and the testbench, coverage and mutant figures from commit dc2b528.
+This is the second pass of the full flow. Every stage from the netlist to GDS exists (scan, clock tree, global
+and detailed routing, an ECO on the routed database, extraction, GDS), and `make signoff` runs the sign-off
+command and the project's own checks after it. No level has yet reached its final views: detailed routing of the
+partitions does not converge, and the top is routed only on views of the partitions' clock-tree stage. No level
+has a full sign-off run or a SIGNOFF PASS, so nothing is signed off. The layout figures come from run F2
+([runs/f2_second_pass.rst](runs/f2_second_pass.rst)) at commit cfe6795 for the top and from run F1 at commit
+8581277 for the partitions; the final design's figures from b6170af, and the testbench, coverage and mutant
+figures from commit dc2b528.
+
+![Top level after global route: ingress column on the west, four banks, readout on the east, control strip in the south](runs/kingman_acc_groute.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -29,33 +30,35 @@ final design's from b6170af, and the testbench, coverage and mutant figures from
 | Testbench runs | all pass | 12 of 12 pass | `signoff --only bench` |
 | Coverage, top | 90% of lines and branches | 99.9% and 99.1% (100% with 3 exclusions) | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9, top +47.9 ps | run F1 |
+| Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +24.1 ps (F2) | runs F1, F2 |
 | Loop-stage slack, bank, placed | 187 ps each | 187.8, 190.5, 213.6 ps | run F1 |
-| Setup / hold WNS after the clock tree | not negative | bank +4.8 / +6.8, readout +48.2 / +8.3 ps | run F1 |
-| Setup / hold WNS after global route | not negative | bank -7.4 / -195, readout +5.2 / -40 ps | run F1, hold left to the ECO stage |
-| Global-route overflow | none | bank 54, readout 1,192, top 46,041 edges (stopped) | run F1 |
-| Detailed route | no violation | not converged at landing: bank 19,985, 4,120, 3,267 after three passes, readout 21,968, 6,061 after two | run F1 |
+| Setup / hold WNS after the clock tree | not negative | bank +4.8 / +6.8, readout +48.2 / +8.3 (F1), top -31.4 / +8.9 ps (F2) | runs F1, F2 |
+| Setup / hold WNS after global route | not negative | bank -7.4 / -195, readout +5.2 / -40 (F1), top -31.9 / +5.8 ps (F2) | runs F1, F2; partition hold left to the ECO stage |
+| Clock arrival at the top, SS | balanced across the levels | partitions' registers 568 to 581 ps, top registers 567 ps mean (F2, on clock-tree views) | run F2 |
+| Global-route overflow | none | bank 54, readout 1,192 (F1), top 0 (F2) | runs F1, F2 |
+| Detailed route | no violation | bank 19,985, 4,120, 3,267 after three passes, readout 21,968, 6,061 after two; not converged | runs F1, F2 |
 | Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
 | SLVT share, bank / readout / top | at most 32% | 2.7% / 0.0% / 0.0% | `scripts/vt_share.py` after global route (top placed) |
 | Scan chains | shift through every chain | 24 of 24 on the placed netlists; the partitions' 8 again after global route | `scripts/scan_shift` |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Final design, bank | in the base outline and pins, 55% | 53.7%, loop stages 202 / 194 / 202 ps, outline and pins unchanged | [run F0](runs/f0_final_trial.rst) |
-| IR drop, DRC, LVS, extracted timing, sign-off | per level | not run: no level finished routing | run F1 |
+| IR drop, DRC, LVS, extracted timing, sign-off | per level | not run: no level has final views | runs F1, F2 |
 
 Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
 the RTL of every level at full size; the testbench with 99.9% line and 99.1% branch coverage at the top (100%
 with three reasoned exclusions) and its mutant score; the final design's RTL and testbench patches in `eco/`,
-and its placement inside the base bank's outline and pins.
+and its placement inside the base bank's outline and pins; the top's floorplan and clock spine through global
+route on the partitions' clock-tree views (no overflow, partitions and top clocked within 15 ps of each other).
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): detailed routing of both
-partitions, which had about 20,000 violations after its first pass and 4,100 and 6,100 after its second and was still running at landing, and with it the ECO, extraction, GDS and every check that needs a routed
-layout, at every level; the top, whose global route on views of the partitions' clock-tree stage overflowed by 46,041 edges, because
-its `fab_` port buffers sit in the control strip and its hold buffers crowd the ingress column; hold
-after global route (bank -195 ps, readout -40 ps), left to the ECO stage; the top's clock tree, whose arrivals
-spread from 443 to 972 ps and which took 16,269 hold buffers; the readout's utilization (46.9% against 54%,
-because the 54% outline did not route, see [run R1](runs/r1_readout_congestion.rst)); the cell count, 56% over
-the estimate; the final design's thirteenth testbench run, one more than sign-off accepts. RTL freeze is not
-declared, because no level has been routed and no run has yet asked for its last RTL changes.
+partitions, which stalls near 3,300 (bank) and 6,000 (readout) violations at about 40 minutes a pass, and with
+it the ECO, extraction, GDS and every check that needs a routed layout, at every level (stage 12 now stops after
+two passes, and the bounded route was running at landing); the top on the partitions' routed views; setup at
+the top, 32 ps short at the ingress gates' enables; hold after global route in the partitions (bank -195 ps,
+readout -40 ps), left to the ECO stage; the readout's utilization (46.9% against 54%, because the 54% outline
+did not route, see [run R1](runs/r1_readout_congestion.rst)); the cell count, 56% over the estimate; the final
+design's thirteenth testbench run, one more than sign-off accepts. RTL freeze is not declared, because no level
+has been routed to its final views and no run has yet asked for its last RTL changes.
 
 ## Tools
 
@@ -85,8 +88,8 @@ bank through global placement with its checks, and `signoff run --early` on ever
 | `make power-sources` | the top's bump feed points, written to `signoff/kingman_acc.power.toml` |
 | `make final-rtl final-synth final-bench final-place final-compare` | the final design: patched copy, synthesis, testbench, placement in the base outline, outline and pin comparison |
 
-`make signoff` has not yet run to its end: in this pass detailed routing of the partitions was still running
-after about an hour and a half at 8 threads each, so its total time is not known.
+`make signoff` has not yet run to its end, so its total time is not known. Detailed routing alone takes about
+40 minutes a pass for each partition at 6 to 8 threads.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
