@@ -147,7 +147,7 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - -152.9
      - +5.8 after global route
      - 0
-     - not finished
+     - 8,832 after the first pass
      - not read
      - see note
    * - F2

@@ -67,7 +67,9 @@ about 10,000 shorts on M6, V6 and M7. Stage 2 had moved each partition so that i
 track, which left its M6 pins half a pitch (32 nm) off the top's M6 tracks. The readout's clock pin on M5 had
 stopped an earlier attempt with DRT-0073 for the same reason across. Stage 2 now finds the smallest shift that
 puts the first pin of each of M4, M5 and M6 on its layer's tracks (the banks moved 96 nm down, the readout 12 nm
-west), and the top was run again from there. The SRAMs, which have only M4 pins, are placed exactly as before
+west), and the top was run again from there. Its first pass then ended with 8,832 violations, none of them on
+M6 rect-only: 2,412 end-of-line keep-out on M2, 1,320 and 1,020 rechecks on M2 and M3, 884 shorts and 491
+end-of-line on M2, and 440 spacing on M3, the same kinds as in the partitions. The SRAMs, which have only M4 pins, are placed exactly as before
 (checked by rerunning stage 2 of both partitions).
 
 Partition routing

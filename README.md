@@ -36,7 +36,7 @@ figures from commit dc2b528.
 | Setup / hold WNS after global route | not negative | bank -7.4 / -195, readout +5.2 / -40 (F1), top -31.9 / +5.8 ps (F2) | runs F1, F2; partition hold left to the ECO stage |
 | Clock arrival at the top, SS | balanced across the levels | partitions' registers 568 to 581 ps, top registers 567 ps mean (F2, on clock-tree views) | run F2 |
 | Global-route overflow | none | bank 54, readout 1,192 (F1), top 0 (F2) | runs F1, F2 |
-| Detailed route | no violation | bank 19,985, 4,120, 3,267 after three passes, readout 21,968, 6,061 after two; not converged | runs F1, F2 |
+| Detailed route | no violation | bank 19,985, 4,120, 3,267 after three passes, readout 21,968, 6,061 after two; not converged. Top 8,832 after its first pass on clock-tree views | runs F1, F2 |
 | Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
 | SLVT share, bank / readout / top | at most 32% | 2.7% / 0.0% / 0.0% | `scripts/vt_share.py` after global route (top placed) |
 | Scan chains | shift through every chain | 24 of 24 on the placed netlists; the partitions' 8 again after global route | `scripts/scan_shift` |
