@@ -41,6 +41,7 @@ TOP_VIEWS := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p).lef $(foreach c,$(CORNERS)
 $(foreach s,$(STAGES),$(eval EXTRA_kingman_acc_$(s) := $(TOP_VIEWS)))
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_7_place += $(B)/$(l)/sync_stages.txt))
 EXTRA_kingman_acc_10_cts += flow/spine.tcl flow/gate_split.tcl
+$(foreach l,$(LEVELS),$(eval EXTRA_$(l)_12_eco += flow/extract.tcl))
 
 # One timed run of a tool, its log kept beside the results
 define run_logged
@@ -53,7 +54,7 @@ define run_logged
 	echo "$(2) $$(( $$(date +%s) - start ))" >> $(B)/$(1)/logs/seconds.txt
 endef
 
-openroad_run = LEVEL=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
+openroad_run = OPENROAD=$(OPENROAD) LEVEL=$(1) BUILD_DIR=$(B)/$(1) THREADS=$(THREADS) $(OPENROAD) -exit -no_init -threads $(THREADS)
 
 # A stage reruns when the content of its inputs changes (RTL, scripts,
 # settings, constraints and the databases it reads). Each stamp under

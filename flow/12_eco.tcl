@@ -2,16 +2,22 @@
 # extracted parasitics, with only the new and resized cells placed and routed
 # again
 source [file join [file dirname [info script]] open.tcl]
+
+# Extracted wires for both corners (the kit has one rule set), from a session
+# of its own, since extraction changes the wires in memory
+set spef $build_dir/12_eco_extracted.spef
+file delete $spef
+exec env EXTRACT_DB=$build_dir/12_route.odb EXTRACT_SPEF=$spef \
+  $::env(OPENROAD) -no_init -exit -threads $::env(THREADS) $flow_dir/extract.tcl >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  error "12_eco: extraction wrote no $spef"
+}
+
 read_db $build_dir/12_route.odb
 read_timing_corners {SS FF}
 set_parasitics_model
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# Extracted wires for both corners; the kit has one rule set
-set spef $build_dir/12_eco_extracted.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
@@ -27,6 +33,20 @@ report_tns -min
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# and the pins on each net, to find nets that a removed or moved buffer
+# changed although no cell on them is new
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
 }
 
 remove_fillers
@@ -60,7 +80,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "ECO cells added or resized: [llength $changed]"
+set added 0
+foreach inst $changed {
+  if {![dict exists $before [$inst getName]]} { incr added }
+}
+puts "ECO cells added: $added, resized: [expr {[llength $changed] - $added}]"
 
 # Their nets lose their wires and are routed again, and so do the nets of
 # the cells that abut them. A new cell can cover the access point of a
@@ -101,6 +125,19 @@ dict for {name inst} $touched {
     }
   }
 }
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+    incr changed_nets
+  }
+}
+puts "ECO nets whose pins changed: $changed_nets"
 puts "ECO nets rerouted: $rerouted"
 global_route -end_incremental -allow_congestion
 set report_dir $build_dir/reports
