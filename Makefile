@@ -126,8 +126,10 @@ $(B)/$(1)/stamps/final_timing: $(B)/$(1)/13_final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $$@ flow/final_timing.tcl $(call level_inputs,$(1)) $(B)/$(1)/13_final.odb $(EXTRA_$(1)_13_final)
 
 $(B)/$(1)/reports/final_func_SS.txt: $(B)/$(1)/stamps/final_timing
-	$$(foreach m,func shift,$$(foreach c,SS FF,$$(call run_logged,$(1),final_$$(m)_$$(c),MODE=$$(m) CORNER=$$(c) $(call openroad_run,$(1)) flow/final_timing.tcl)
-	))
+	$$(call run_logged,$(1),final_func_SS,MODE=func CORNER=SS $(call openroad_run,$(1)) flow/final_timing.tcl)
+	$$(call run_logged,$(1),final_func_FF,MODE=func CORNER=FF $(call openroad_run,$(1)) flow/final_timing.tcl)
+	$$(call run_logged,$(1),final_shift_SS,MODE=shift CORNER=SS $(call openroad_run,$(1)) flow/final_timing.tcl)
+	$$(call run_logged,$(1),final_shift_FF,MODE=shift CORNER=FF $(call openroad_run,$(1)) flow/final_timing.tcl)
 endef
 $(foreach l,$(LEVELS),$(eval $(call final_timing_rule,$(l))))
 

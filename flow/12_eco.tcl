@@ -74,6 +74,25 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+set removed 0
+dict for {name master} $before {
+  if {![string match FILLER* $master] && [$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO cells removed: $removed"
+
+# With nothing to change, the routed database stands as it is. Detailed
+# route on a routed database treats the old wires as fixed in its first three
+# passes and checks every region in each, so even a small change costs about
+# half an hour a pass at a partition, and the bank's 1,257 changed cells left
+# 20,664 violations after one pass where the route had left 4,120 (run F3).
+if {![llength $changed] && !$removed} {
+  puts "ECO: no cell changed; the routed database is kept"
+  file delete $spef
+  file copy -force $build_dir/12_route.odb $build_dir/12_eco.odb
+  exit
+}
 detailed_placement -max_displacement {80 80}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
