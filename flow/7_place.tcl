@@ -96,6 +96,18 @@ foreach inst [$block getInsts] {
   dict lappend by_clock $root [list $row $key $inst]
 }
 
+# The test-mode pin, which gates every scan_out through this cell
+set scan_out_gate AND2x2_ASAP7_75t_L
+set scan_mode_term [$block findBTerm scan_mode]
+if {$scan_mode_term eq "NULL"} {
+  error "no scan_mode port"
+}
+set scan_mode_net [$scan_mode_term getNet]
+if {$scan_mode_net eq "NULL"} {
+  set scan_mode_net [odb::dbNet_create $block scan_mode]
+  $scan_mode_term connect $scan_mode_net
+}
+
 set report [open $build_dir/scan_chains.txt w]
 foreach {clock ports} $scan_chains {
   if {![dict exists $by_clock $clock]} {
@@ -145,10 +157,21 @@ foreach {clock ports} $scan_chains {
       [$flop findITerm SI] connect $source
       set source [[$flop findITerm QN] getNet]
     }
+    # scan_out is low in functional operation (the specification's scan
+    # ports), so the chain reaches it through an AND with scan_mode. The
+    # netlist runs of the sign-off bench found the bare chain end on
+    # scan_out (run F3).
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $source
     remove_dead_driver $old
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$port]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect $scan_mode_net
+    set gated [odb::dbNet_create $block scan_out_gated_$port]
+    [$gate findITerm Y] connect $gated
+    $scan_out connect $gated
     puts $report "chain $port $clock [llength $members] [$scan_in getName] -> [[lindex $members 0] getName] ... [[lindex $members end] getName] -> [$scan_out getName]"
   }
 }

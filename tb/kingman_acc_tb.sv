@@ -10,8 +10,9 @@ module kingman_acc_tb;
   real fabric_phase = 0.537;
   logic core_clk = 0;
   logic fabric_clk = 0;
-  logic core_rst_n = 0;
-  logic fabric_rst_n = 0;
+  // Both resets start released and fall 50 ps in (see the power-on reset below)
+  logic core_rst_n = 1;
+  logic fabric_rst_n = 1;
   realtime last_core_edge = 0;
   realtime last_fabric_edge = 0;
 
@@ -561,6 +562,16 @@ module kingman_acc_tb;
     $display("kingman_acc_tb: test %s seed %0d core_clk %0.3f ns fabric_clk %0.3f ns phase %0.3f ns", test_name, seed,
              core_period, fabric_period, fabric_phase);
     fork
+      // Power-on reset: both pins fall before the first clock edge (the
+      // earliest fabric edge is at 113 ps). A pin held low from time 0 has no
+      // falling edge, so a simulator left the reset synchronizers' flops at
+      // their start state where silicon clears them at once, and the netlist
+      // runs from a random start state failed the AHB reset checks.
+      begin
+        #0.05;
+        core_rst_n = 0;
+        fabric_rst_n = 0;
+      end
       forever begin
         #(core_period / 2);
         core_clk = ~core_clk;
