@@ -50,7 +50,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load -balance_levels
 
-# Nets of the tree below a root net, with the buffers that drive them
+# Leaf nets of the tree below a root net: nets that clock registers and feed
+# no further buffer. A net higher up that also clocks a few registers spans
+# the block: the bank's third mantissa SRAM, hung on one that reached four
+# control registers 150 um apart, was clocked 270 ps after its write-data
+# registers at FF, and the delay chains that hold repair then put on its
+# write data cost 645 ps of setup after routing (run F3).
 proc tree_leaf_nets {root_net} {
   set leaves {}
   set pending [list $root_net]
@@ -58,6 +63,7 @@ proc tree_leaf_nets {root_net} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set feeds_register 0
+    set feeds_buffer 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[$iterm getInst] getMaster]
@@ -65,12 +71,13 @@ proc tree_leaf_nets {root_net} {
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
+          set feeds_buffer 1
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         set feeds_register 1
       }
     }
-    if {$feeds_register} {
+    if {$feeds_register && !$feeds_buffer} {
       lappend leaves $net
     }
   }
