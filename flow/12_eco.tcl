@@ -60,7 +60,9 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffe
 set_dont_use $hold_delay_cells
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
-repair_timing -setup -max_passes $repair_passes
+# Buffer removal is left out: on the top's routed database it crashed the
+# resizer (signal 11 in stitchTrees, run F3)
+repair_timing -setup -max_passes $repair_passes -skip_buffer_removal
 
 # Only new and resized cells move
 set changed {}
