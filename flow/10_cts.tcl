@@ -51,11 +51,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load -balance_levels
 
 # Leaf nets of the tree below a root net: nets that clock registers and feed
-# no further buffer. A net higher up that also clocks a few registers spans
-# the block: the bank's third mantissa SRAM, hung on one that reached four
-# control registers 150 um apart, was clocked 270 ps after its write-data
-# registers at FF, and the delay chains that hold repair then put on its
-# write data cost 645 ps of setup after routing (run F3).
+# no further buffer
 proc tree_leaf_nets {root_net} {
   set leaves {}
   set pending [list $root_net]
@@ -84,42 +80,52 @@ proc tree_leaf_nets {root_net} {
   return $leaves
 }
 
-proc driver_location {net} {
+# Extent of a net's cells
+proc net_extent {net} {
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  foreach bterm [$net getBTerms] {
-    return [list [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]]
-  }
-  return {}
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-# SRAMs back on the nearest leaf of the net they came from
+# SRAMs back on the leaf of the net they came from whose cells, with the SRAM's
+# pin, span the least (half the perimeter of their box). Taking the leaf with
+# the nearest driver had put the bank's third mantissa SRAM on a net of four
+# control registers 150 um apart: the SRAM was clocked 270 ps after its
+# write-data registers at FF, and the hold delay chains on its write data
+# then missed setup by 645 ps after routing (run F3).
 set leaf_cache [dict create]
+set extent_cache [dict create]
 foreach entry $macro_clock_pins {
   lassign $entry iterm net_name
   set root [$block findNet $net_name]
   if {![dict exists $leaf_cache $net_name]} {
     dict set leaf_cache $net_name [tree_leaf_nets $root]
   }
-  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best $root
-  set best_distance 1e12
+  set best_span 1e12
   foreach leaf [dict get $leaf_cache $net_name] {
-    set location [driver_location $leaf]
-    if {![llength $location]} continue
-    lassign $location x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
+    set leaf_name [$leaf getName]
+    if {![dict exists $extent_cache $leaf_name]} {
+      dict set extent_cache $leaf_name [net_extent $leaf]
+    }
+    lassign [dict get $extent_cache $leaf_name] x0 y0 x1 y1
+    set span [expr {max($x1, $pin_x) - min($x0, $pin_x) + max($y1, $pin_y) - min($y0, $pin_y)}]
+    if {$span < $best_span} {
       set best $leaf
-      set best_distance $distance
+      set best_span $span
     }
   }
   $iterm connect $best
-  puts [format "%s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "%s/%s on %s, span %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_span / double($dbu)}]]
 }
 
 if {[llength $partition_clock_pins]} {
