@@ -160,6 +160,36 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - running at landing
      - as F1
      - as F1
+   * - F3
+     - ``acc_bank``
+     - GDS, routed timing, abstracts, full sign-off (FAIL)
+     - -645.4 routed
+     - -2,706.7
+     - -45.5 routed
+     - 54 (F1)
+     - 4,120 after two passes, 20,664 after the ECO
+     - 5,297
+     - 50.4% placed
+   * - F3
+     - ``acc_readout``
+     - GDS, routed timing, abstracts, full sign-off (FAIL)
+     - -138.5 routed
+     - -457.3
+     - -5.6 routed
+     - 1,192 (F1)
+     - 6,061 after two passes, 32,649 after the ECO
+     - 4,246
+     - 46.9% placed
+   * - F3
+     - ``kingman_acc``
+     - GDS on the partitions' routed views, routed timing, full sign-off (FAIL)
+     - -38.8 routed
+     - -208.6
+     - +9.1 routed
+     - 0
+     - 1,163 after two passes, 3,113 after the ECO
+     - not read
+     - see note
    * - F0
      - ``acc_bank`` (final design)
      - detailed placement in the base outline
@@ -177,6 +207,9 @@ the ingress column and the control strip.
 Records: :doc:`p1_placement` (the first placement of every level), :doc:`cell_counts` (the choice of
 ``ACC_WIDTH``), :doc:`r1_readout_congestion` (the readout's floorplan against its global route),
 :doc:`f1_first_pass` (the first run of every level through routing), :doc:`f2_second_pass` (the top's
-spine and floorplan, and the bounded route of the partitions) and :doc:`f0_final_trial` (the final design placed
+spine and floorplan, and the bounded route of the partitions), :doc:`f3_third_pass` (every level to GDS and its
+first full sign-off run) and :doc:`f0_final_trial` (the final design placed
 in the base outline). F1's bank and readout WNS and TNS include the bank's 187 ps loop-stage
-reserve on its loop registers; the top's F1 figures rest on partition views of their clock-tree stage.
+reserve on its loop registers; the top's F1 figures rest on partition views of their clock-tree stage. F3's
+routed figures are ``flow/final_timing.tcl`` at SS (setup) and FF (hold) in functional mode, without the reserve,
+and its cell areas are sign-off's.

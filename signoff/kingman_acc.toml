@@ -59,6 +59,11 @@ gds = "build/acc_readout/final.gds"
 lib = { slow = "build/acc_readout/acc_readout_SS.lib", typical = "build/acc_readout/acc_readout_TT.lib", fast = "build/acc_readout/acc_readout_FF.lib" }
 report = "build/signoff/acc_readout/report.json"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes an address phase on HTRANS[1] alone (NONSEQ and SEQ are transfers, IDLE and BUSY are not), as the specification's AHB section says"
+
 # Clock-domain crossings: the AHB bridge between fabric_clk and core_clk, and
 # the two reset synchronizers
 

@@ -12,53 +12,60 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 ## Status
 
-This is the second pass of the full flow. Every stage from the netlist to GDS exists (scan, clock tree, global
-and detailed routing, an ECO on the routed database, extraction, GDS), and `make signoff` runs the sign-off
-command and the project's own checks after it. No level has yet reached its final views: detailed routing of the
-partitions does not converge, and the top is routed only on views of the partitions' clock-tree stage. No level
-has a full sign-off run or a SIGNOFF PASS, so nothing is signed off. The layout figures come from run F2
-([runs/f2_second_pass.rst](runs/f2_second_pass.rst)) at commit cfe6795 for the top and from run F1 at commit
-8581277 for the partitions; the final design's figures from b6170af, and the testbench, coverage and mutant
-figures from commit dc2b528.
+This is the third pass of the full flow (run F3, [runs/f3_third_pass.rst](runs/f3_third_pass.rst)). Every level
+reached GDS for the first time: both partitions through detailed route, the ECO stage, final views, routed timing
+and abstracts, and the top on the partitions' routed views. `signoff run` ran in full on every level. No level
+passes: each verdict is SIGNOFF FAIL, so nothing is signed off. The layouts are dirty (detailed routing does not
+converge, and the ECO's route made it worse), and the runs found four faults of the flow and the bench, each
+fixed after the run and not yet rebuilt into a layout: the ungated scan outputs, the bench's power-on reset, the
+clocking of one bank SRAM, and the ECO's extraction. The layout and sign-off figures come from run F3: the
+partitions' route from commit bd21f64, their ECO and final views from e8507b2, their sign-off runs from d100b1c,
+the top's stages to detailed route from d100b1c and from its ECO on from 53aee2a, and the top's sign-off run from
+28e317d. The final design's figures come from b6170af.
 
-![Top level after global route: ingress column on the west, four banks, readout on the east, control strip in the south](runs/kingman_acc_groute.png)
+![Top level, routed: ingress column on the west, four banks, readout on the east, control strip in the south](runs/kingman_acc_routed.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput (`bench_accum_per_cycle`) | 64 a cycle | 64.0 | `signoff --only bench`, `test=workload` |
-| Workload throughput with drains | bound 56.7 for the tile mix | 57.96 | `test=workload` |
-| Testbench runs | all pass | 12 of 12 pass | `signoff --only bench` |
-| Coverage, top | 90% of lines and branches | 99.9% and 99.1% (100% with 3 exclusions) | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30, 20 of 20 | `signoff --only mutants` |
-| Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +24.1 ps (F2) | runs F1, F2 |
-| Loop-stage slack, bank, placed | 187 ps each | 187.8, 190.5, 213.6 ps | run F1 |
-| Setup / hold WNS after the clock tree | not negative | bank +4.8 / +6.8, readout +48.2 / +8.3 (F1), top -31.4 / +8.9 ps (F2) | runs F1, F2 |
-| Setup / hold WNS after global route | not negative | bank -7.4 / -195, readout +5.2 / -40 (F1), top -31.9 / +5.8 ps (F2) | runs F1, F2; partition hold left to the ECO stage |
-| Clock arrival at the top, SS | balanced across the levels | partitions' registers 568 to 581 ps, top registers 567 ps mean (F2, on clock-tree views) | run F2 |
-| Global-route overflow | none | bank 54, readout 1,192 (F1), top 0 (F2) | runs F1, F2 |
-| Detailed route | no violation | bank 19,985, 4,120, 3,267 after three passes, readout 21,968, 6,061 after two; not converged. Top 8,832 after its first pass on clock-tree views | runs F1, F2 |
+| Throughput (`bench_accum_per_cycle`) | 64 a cycle | 64.0 | `signoff run`, bench, run F3 |
+| Workload throughput with drains | bound 56.7 for the tile mix | 57.96 | `test=workload`, run F3 |
+| Testbench runs | all pass | 16 of 16 items pass (12 tests) on the RTL | `signoff run`, bench, run F3 |
+| Coverage | 90% of lines and branches | bank 100% / 100%, readout 100% / 100% (2 points excluded), top 100% / 100% (6 of 525 points excluded, with reasons in signoff/kingman_acc.toml) | `signoff run`, run F3 |
+| Mutants | 85% of all, 70% of control | bank 28 of 30, 19 of 20; readout 30 of 30, 17 of 20; top 28 of 30, 20 of 20 | `signoff run`, run F3; survivors listed in signoff/pending |
+| Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +12.6 ps (F3) | runs F1, F3 |
+| Global-route overflow | none | bank 54, readout 1,192 (F1), top 0 (F3) | runs F1, F3 |
+| Detailed route | no violation | bank 4,120, readout 6,061, top 1,163 after two passes; after the ECO's pass 20,664, 32,649 and 3,113 | run F3 |
+| Routed setup / hold WNS, func, SS / FF | not negative | bank -645.4 / -45.5, readout -138.5 / -5.6, top -38.8 / +9.1 ps (on the partitions' views) | `flow/final_timing.tcl`, run F3 |
+| Loop-stage slack, bank, routed | 187 ps each | 180.4, 150.4, 184.9 ps | run F3 |
+| Clocks at the top | port skew and slew limits | pass | `signoff run`, clocks, run F3 |
 | Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
-| SLVT share, bank / readout / top | at most 32% | 2.7% / 0.0% / 0.0% | `scripts/vt_share.py` after global route (top placed) |
-| Scan chains | shift through every chain | 24 of 24 on the placed netlists; the partitions' 8 again after global route | `scripts/scan_shift` |
+| SLVT share, bank / readout / top | at most 32% | 2.7% / 0.2% / 0.8% | `scripts/vt_share.py` on the final databases, run F3 |
+| Scan chains | shift through every chain | 24 of 24 on the placed netlists; not run on the final netlists | `scripts/scan_shift` |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Final design, bank | in the base outline and pins, 55% | 53.7%, loop stages 202 / 194 / 202 ps, outline and pins unchanged | [run F0](runs/f0_final_trial.rst) |
-| IR drop, DRC, LVS, extracted timing, sign-off | per level | not run: no level has final views | runs F1, F2 |
+| IR drop | 0.5% a partition, 2.0% at the top | not measured: the workload fails on the final netlists (scan outputs) | run F3 |
+| DRC / LVS | no class beyond a stock block's / clean | bank 13 rules, 604 shorts; readout 16 rules, 431 shorts; top: the run was still in its DRC at this commit | `signoff run`, run F3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL at every level | `signoff run`, run F3 |
 
 Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
-the RTL of every level at full size; the testbench with 99.9% line and 99.1% branch coverage at the top (100%
-with three reasoned exclusions) and its mutant score; the final design's RTL and testbench patches in `eco/`,
-and its placement inside the base bank's outline and pins; the top's floorplan and clock spine through global
-route on the partitions' clock-tree views (no overflow, partitions and top clocked within 15 ps of each other).
+the RTL of every level at full size; the testbench and its coverage; the final design's RTL and testbench patches
+in `eco/`, and its placement inside the base bank's outline and pins; the top's floorplan and clock spine, whose
+clocks pass sign-off's skew and slew checks on the routed top; every stage of the flow from netlist to GDS, run
+once at every level.
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending): detailed routing of both
-partitions, which stalls near 3,300 (bank) and 6,000 (readout) violations at about 40 minutes a pass, and with
-it the ECO, extraction, GDS and every check that needs a routed layout, at every level (stage 12 now stops after
-two passes, and the bounded route was running at landing); the top on the partitions' routed views; setup at
-the top, 32 ps short at the ingress gates' enables; hold after global route in the partitions (bank -195 ps,
-readout -40 ps), left to the ECO stage; the readout's utilization (46.9% against 54%, because the 54% outline
-did not route, see [run R1](runs/r1_readout_congestion.rst)); the cell count, 56% over the estimate; the final
-design's thirteenth testbench run, one more than sign-off accepts. RTL freeze is not declared, because no level
-has been routed to its final views and no run has yet asked for its last RTL changes.
+Open, each with its figure and cause in [signoff/pending](signoff/pending): detailed routing, which does not
+converge in the partitions (4,120 and 6,061 violations after two passes of about 35 minutes), and the ECO stage,
+whose route on a routed database made it five times worse (hold repair belongs before detailed route); setup in
+the bank (-645 ps into one SRAM's write data, from the SRAM's clocking, now fixed in stage 10) and in the readout
+(-138.5 ps at the gather registers); setup at the top, 39 ps short at the ingress gates' enables; the netlist
+simulations, which fail on the ungated scan outputs (now gated in stage 7) and on an SRAM wrapper assertion from
+the all-ones start state; power and IR drop, which wait for a passing workload on the final netlist; DRC and LVS
+from the unconverged routes; one unnamed bridge register in the crossings; the mutant survivors of the
+partitions' own draws; the readout's utilization (46.9% against 54%, see
+[run R1](runs/r1_readout_congestion.rst)); the cell count, 56% over the estimate; the final design's thirteenth
+testbench run, one more than sign-off accepts. The partitions were being rebuilt from stage 7 with the fixes at
+landing. RTL freeze is not declared: the SRAM wrapper's assertion from a random start state may still call for an
+RTL change, and no level has a clean routed layout.
 
 ## Tools
 
@@ -88,8 +95,11 @@ bank through global placement with its checks, and `signoff run --early` on ever
 | `make power-sources` | the top's bump feed points, written to `signoff/kingman_acc.power.toml` |
 | `make final-rtl final-synth final-bench final-place final-compare` | the final design: patched copy, synthesis, testbench, placement in the base outline, outline and pin comparison |
 
-`make signoff` has not yet run to its end, so its total time is not known. Detailed routing alone takes about
-40 minutes a pass for each partition at 6 to 8 threads.
+`make signoff` has not yet run from a clean checkout to its end, so its total time is not known. In run F3, at 8
+threads a level: the bank's detailed route took 79 minutes (two passes), its ECO 38 and the rest of its final
+views, timing and abstracts about 6; the top took about 17 minutes to global route, 43 for detailed route and 25
+for its ECO; `signoff run` took 34 minutes for the bank at `-j 4`, 46 for the readout at `-j 3` and
+more than 35 minutes for the top at `-j 8` (its DRC was still running at this commit).
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
