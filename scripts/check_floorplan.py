@@ -290,7 +290,22 @@ class Checker:
                     for output in inst.getITerms():
                         if output.isOutputSignal():
                             stack.append((output.getNet(), depth + 1))
+                elif master.getName().startswith("AND2") and depth < 16 and self.gated_by_scan_mode(inst, iterm):
+                    # the gate that holds scan_out low outside test mode
+                    for output in inst.getITerms():
+                        if output.isOutputSignal():
+                            stack.append((output.getNet(), depth + 1))
         return found
+
+    @staticmethod
+    def gated_by_scan_mode(inst, through):
+        """Whether the AND's other input is the scan_mode port."""
+        for other in inst.getITerms():
+            if other.isInputSignal() and other.getMTerm().getName() != through.getMTerm().getName():
+                net = other.getNet()
+                if net is not None and any(bterm.getName() == "scan_mode" for bterm in net.getBTerms()):
+                    return True
+        return False
 
     def synchronizer_scopes(self):
         path = os.path.join(os.path.dirname(os.path.abspath(self.path)), "sync_stages.txt")
