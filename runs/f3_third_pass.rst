@@ -134,6 +134,34 @@ The pending list has since been rewritten level by level from these runs. What t
 * slack, clocks, electrical: the figures above; slew over 0.32 ns on 429 and 423 pins, mostly hold cells on
   detoured routes.
 
+Own checks on the routed views
+------------------------------
+
+``make -k flat-timing utilization channels port-clock-skew`` ran on the final views of run F3 (the scan shift
+was left out: the partitions were rebuilt from stage 7 before it could run, which rewrote their chain lists).
+``scripts/vt_share.py`` ran on the three final databases, and ``tests/four_state/run.sh`` on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing (sta, each level's final netlist and SPEF)
+     - FAIL: func setup -642.8 ps at SS and -161.4 ps at TT (the bank's SRAM write data); func hold -33.2,
+       -40.3 and -43.6 ps at SS, TT and FF; shift hold -2.2 ps at FF; shift setup met
+   * - Utilization inside each partition's core
+     - FAIL: bank 55.5% against 51% (50.4% placed; the ECO's hold cells and repair); readout 50.2% against 54%
+   * - Plain channels between partitions
+     - PASS: 6.65 um at the widest, against 12 um
+   * - Port clock skew
+     - FAIL at SS, TT and FF (limit 30 ps): at SS the banks' port registers spread 60.6 ps and the readout's
+       44.3 ps, the readout's mean arrival is 72 to 94 ps after the banks', and the top's own port registers
+       spread 483 ps
+   * - SLVT share
+     - PASS: bank 2.7%, readout 0.2%, top 0.8%, against 32%
+   * - Four-state simulation after reset (Icarus, RTL)
+     - PASS: 64 cycles after reset, no control output unknown
+
 Top on the partitions' routed views
 -----------------------------------
 

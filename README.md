@@ -37,8 +37,10 @@ the top's stages to detailed route from d100b1c and from its ECO on from 53aee2a
 | Detailed route | no violation | bank 4,120, readout 6,061, top 1,163 after two passes; after the ECO's pass 20,664, 32,649 and 3,113 | run F3 |
 | Routed setup / hold WNS, func, SS / FF | not negative | bank -645.4 / -45.5, readout -138.5 / -5.6, top -38.8 / +9.1 ps (on the partitions' views) | `flow/final_timing.tcl`, run F3 |
 | Loop-stage slack, bank, routed | 187 ps each | 180.4, 150.4, 184.9 ps | run F3 |
-| Clocks at the top | port skew and slew limits | pass | `signoff run`, clocks, run F3 |
-| Utilization, bank / readout | 51% / 54% | 50.4% / 46.9% (readout widened) | `scripts/check_utilization.py`, run R1 |
+| Clocks at the top | port skew and slew limits | pass on the partitions' views (`signoff run`, clocks); flat, the readout's registers are 72 to 94 ps after the banks' and the top's port registers spread 483 ps (limit 30) | `signoff run` and `scripts/port_clock_skew.tcl`, run F3 |
+| Utilization, bank / readout | 51% / 54% | placed 50.4% / 46.9% (readout widened, run R1); routed 55.5% / 50.2% | `scripts/check_utilization.py`, run F3 |
+| Flat timing, func setup / hold | not negative | setup -642.8 ps at SS (the bank's SRAM write data), hold -43.6 ps at FF | `scripts/flat_timing.tcl`, run F3 |
+| Channels between partitions | at most 12 um | 6.65 um widest | `scripts/check_channels.py`, run F3 |
 | SLVT share, bank / readout / top | at most 32% | 2.7% / 0.2% / 0.8% | `scripts/vt_share.py` on the final databases, run F3 |
 | Scan chains | shift through every chain | 24 of 24 on the placed netlists; not run on the final netlists | `scripts/scan_shift` |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
@@ -49,15 +51,16 @@ the top's stages to detailed route from d100b1c and from its ECO on from 53aee2a
 
 Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
 the RTL of every level at full size; the testbench and its coverage; the final design's RTL and testbench patches
-in `eco/`, and its placement inside the base bank's outline and pins; the top's floorplan and clock spine, whose
-clocks pass sign-off's skew and slew checks on the routed top; every stage of the flow from netlist to GDS, run
-once at every level.
+in `eco/`, and its placement inside the base bank's outline and pins; every stage of the flow from netlist to GDS, run once at
+every level.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): detailed routing, which does not
 converge in the partitions (4,120 and 6,061 violations after two passes of about 35 minutes), and the ECO stage,
 whose route on a routed database made it five times worse (hold repair belongs before detailed route); setup in
 the bank (-645 ps into one SRAM's write data, from the SRAM's clocking, now fixed in stage 10) and in the readout
-(-138.5 ps at the gather registers); setup at the top, 39 ps short at the ingress gates' enables; the netlist
+(-138.5 ps at the gather registers); setup at the top, 39 ps short at the ingress gates' enables; the clock balance between the levels, which passes
+sign-off's clocks check on the partitions' views but fails the flat port-skew check (the readout 72 to 94 ps after
+the banks); flat timing; the bank's routed utilization (55.5% against 51%); the netlist
 simulations, which fail on the ungated scan outputs (now gated in stage 7) and on an SRAM wrapper assertion from
 the all-ones start state; power and IR drop, which wait for a passing workload on the final netlist; DRC and LVS
 from the unconverged routes; one unnamed bridge register in the crossings; the mutant survivors of the
