@@ -189,6 +189,24 @@ Top on the partitions' routed views
    * - ECO: before (setup / hold), cells added / resized
      - -36.8 / -10.9 ps, 105 / 91
 
+The top's routed timing (``flow/final_timing.tcl``, on the partitions' views): func setup -38.8 ps at SS (TNS
+-208.6 ps, 30 endpoints), hold +16.1 ps at SS and +9.1 ps at FF; shift mode met at both corners.
+
+``signoff run signoff/kingman_acc.toml -j 8 --record`` (commit 28e317d) ran every check up to DRC and then ended
+without a verdict: the kernel stopped the sign-off command's own process at 41 GB while it read the 204 MB top
+GDS, with flat timing and the CI pre-check running beside it. Its checks up to then:
+
+* passed: lock, size, design, bench (16 of 16), coverage (100% of lines and branches, 6 of 525 points
+  excluded), mutants (28 of 30, 20 of 20; the two survivors are the ones ``tb/README.rst`` shows cannot be
+  told apart at the ports), and, with stale pending rows that are now removed, antenna, grid, placement,
+  parasitics, equiv, corners, macros, clocks, exceptions, constrained, sdc and rtl;
+* open: structure (``ahb_htrans[0]`` unread, now listed under ``[[allow]]`` with its reason), electrical (36
+  slew and 8 capacitance misses at SS), slack (the ingress gates), power and ir (the workload fails on the
+  final netlist's scan outputs), crossings (one bridge response register named ``_25665_`` by synthesis),
+  gatesim (from the all-ones start, the bank SRAM wrapper's assertion fires at the first edge, before the
+  synchronous reset has cleared the enables), routing (3,113 violations);
+* not reached: drc, lvs, levels, record.
+
 Setup at the top misses at the ingress slice gates' enables from ``mxu_row_valid`` as in run F2. An
 experiment on the F2 tree removed the root buffer under each split gate and drove the leaf buffers from a
 larger gate, with a delay cell before it: ICGx4 raised the enable slack from -23.2 to -5.7 ps but clocked the

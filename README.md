@@ -14,8 +14,9 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 This is the third pass of the full flow (run F3, [runs/f3_third_pass.rst](runs/f3_third_pass.rst)). Every level
 reached GDS for the first time: both partitions through detailed route, the ECO stage, final views, routed timing
-and abstracts, and the top on the partitions' routed views. `signoff run` ran in full on every level. No level
-passes: each verdict is SIGNOFF FAIL, so nothing is signed off. The layouts are dirty (detailed routing does not
+and abstracts, and the top on the partitions' routed views. `signoff run` ran in full on both partitions (SIGNOFF FAIL) and on the top
+up to its DRC, where the machine ran out of memory and the run ended without a verdict. No level passes, so
+nothing is signed off. The layouts are dirty (detailed routing does not
 converge, and the ECO's route made it worse), and the runs found four faults of the flow and the bench, each
 fixed after the run and not yet rebuilt into a layout: the ungated scan outputs, the bench's power-on reset, the
 clocking of one bank SRAM, and the ECO's extraction. The layout and sign-off figures come from run F3: the
@@ -46,8 +47,8 @@ the top's stages to detailed route from d100b1c and from its ECO on from 53aee2a
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Final design, bank | in the base outline and pins, 55% | 53.7%, loop stages 202 / 194 / 202 ps, outline and pins unchanged | [run F0](runs/f0_final_trial.rst) |
 | IR drop | 0.5% a partition, 2.0% at the top | not measured: the workload fails on the final netlists (scan outputs) | run F3 |
-| DRC / LVS | no class beyond a stock block's / clean | bank 13 rules, 604 shorts; readout 16 rules, 431 shorts; top: the run was still in its DRC at this commit | `signoff run`, run F3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL at every level | `signoff run`, run F3 |
+| DRC / LVS | no class beyond a stock block's / clean | bank 13 rules, 604 shorts; readout 16 rules, 431 shorts; top: not judged, its run ended in DRC (out of memory) | `signoff run`, run F3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL for both partitions; the top's run ended without a verdict | `signoff run`, run F3 |
 
 Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
 the RTL of every level at full size; the testbench and its coverage; the final design's RTL and testbench patches
@@ -63,7 +64,7 @@ sign-off's clocks check on the partitions' views but fails the flat port-skew ch
 the banks); flat timing; the bank's routed utilization (55.5% against 51%); the netlist
 simulations, which fail on the ungated scan outputs (now gated in stage 7) and on an SRAM wrapper assertion from
 the all-ones start state; power and IR drop, which wait for a passing workload on the final netlist; DRC and LVS
-from the unconverged routes; one unnamed bridge register in the crossings; the mutant survivors of the
+from the unconverged routes, and the top's DRC and LVS, not yet judged; one unnamed bridge register in the crossings; the mutant survivors of the
 partitions' own draws; the readout's utilization (46.9% against 54%, see
 [run R1](runs/r1_readout_congestion.rst)); the cell count, 56% over the estimate; the final design's thirteenth
 testbench run, one more than sign-off accepts. The partitions were being rebuilt from stage 7 with the fixes at
@@ -102,7 +103,8 @@ bank through global placement with its checks, and `signoff run --early` on ever
 threads a level: the bank's detailed route took 79 minutes (two passes), its ECO 38 and the rest of its final
 views, timing and abstracts about 6; the top took about 17 minutes to global route, 43 for detailed route and 25
 for its ECO; `signoff run` took 34 minutes for the bank at `-j 4`, 46 for the readout at `-j 3` and
-more than 35 minutes for the top at `-j 8` (its DRC was still running at this commit).
+about 45 minutes for the top at `-j 8` before the kernel stopped it in DRC and LVS at 41 GB, with flat timing and CI
+running beside it.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
