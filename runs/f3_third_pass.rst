@@ -207,6 +207,9 @@ GDS, with flat timing and the CI pre-check running beside it. Its checks up to t
   synchronous reset has cleared the enables), routing (3,113 violations);
 * not reached: drc, lvs, levels, record.
 
+A DRC run of the top alone (``--only drc``, ``-j 12``, its own output folder) ran 17 minutes without ending and
+was stopped at landing.
+
 Setup at the top misses at the ingress slice gates' enables from ``mxu_row_valid`` as in run F2. An
 experiment on the F2 tree removed the root buffer under each split gate and drove the leaf buffers from a
 larger gate, with a delay cell before it: ICGx4 raised the enable slack from -23.2 to -5.7 ps but clocked the
