@@ -229,8 +229,29 @@ which keeps the stack of four banks at 257 um and the die near-square at 315 by 
 3,786 um2 of cells, and at 54% beside the stack its core would be 49.41 by 254.88 um. That outline did not
 route (``runs/r1_readout_congestion.rst``): a column of the stack's full height carries the gather of four
 blocks and the line traffic to both buffer macros vertically, and its vertical layers ran at 65 to 81% of their
-tracks. The readout core is therefore 58.05 um wide, about 47% utilized, which widens the die to 323.73 um. The
-outlines are fixed at RTL freeze.
+tracks. The readout core is therefore 58.05 um wide, about 47% utilized, which widens the die to 323.73 um.
+
+The outlines were fixed from the routed partitions of run F5 (``runs/f5_fifth_pass.rst``). The routed bank held
+7,427 um2 of cells, taps and macros, 8% more than placed, because the tree, its hold cells and the repairs
+before and after routing add cells. At 51% that needs a core of 14,563 um2, so the bank core is 239.76 by
+62.10 um (230 rows), which the base fills to about 50% and the final design, some 500 um2 larger, to about 53%.
+The stack of four banks is then 276.48 um high. The readout keeps its 58.05 um width at the stack's height.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Die (um)
+   * - ``acc_bank``
+     - 239.76 x 62.10
+     - 241.92 x 64.26
+   * - ``acc_readout``
+     - 58.05 x 274.32
+     - 60.21 x 276.48
+   * - ``kingman_acc``
+     - from ``flow/1_floorplan.tcl`` around the partitions
+     - see ``runs/f6_sixth_pass.rst``
 
 Clock trees
 -----------
@@ -262,8 +283,8 @@ Vt and utilization
 
 Flops and clock buffers are LVT. SLVT is used only where timing needs it, and at most 32% of the cells of each
 partition and of the top may be SLVT. RVT is allowed anywhere. Utilization is measured inside each partition's
-own core without fill, taps or decap: 51% for the bank in the base, 55% with the final design, and 54% for the
-readout.
+own core, counting cells, taps and macros but no fill: at most 51% for the bank in the base, 55% with the final
+design, and 54% for the readout.
 
 Timing margins
 --------------

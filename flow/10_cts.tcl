@@ -127,16 +127,65 @@ foreach entry $macro_clock_pins {
   $iterm connect $best
   puts [format "%s/%s on %s, span %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_span / double($dbu)}]]
+
+  # Each SRAM gets a buffer of the leaf's own size beside its pin, driven
+  # from the leaf's input, so that it keeps the leaf's arrival and the leaf
+  # keeps only its flops' load. Hung on the leaf itself, the SRAMs' clock
+  # pins reached 127 ps of slew at TT (run F5).
+  set driver [net_driver $best]
+  if {$driver eq "NULL" || ![string match *BUF* [[$driver getMaster] getName]]} continue
+  set parent [[$driver findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $parent
+  buffer_loads $parent [list $iterm] [[$driver getMaster] getName] $pin_x $pin_y clkmacro
 }
 
 if {[llength $partition_clock_pins]} {
   source $flow_dir/spine.tcl
 }
 
+# Far sinks
+# A leaf's sinks beyond clock_leaf_reach from its buffer get a buffer of
+# the same size halfway to them, one for each 20 um bin. The tree builder
+# left the seven free-running control flops of the bank on one leaf 76 um
+# long, whose far flop saw 204 ps of clock slew at TT (run F5).
+if {[info exists clock_leaf_reach]} {
+  set reach [expr {$clock_leaf_reach * $dbu}]
+  set far_buffers 0
+  foreach net [leaf_nets $block] {
+    set driver [net_driver $net]
+    lassign [$driver getLocation] driver_x driver_y
+    set bins [dict create]
+    foreach iterm [$net getITerms] {
+      if {![register_pin $iterm]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+      dict lappend bins [expr {$x / (20 * $dbu)}],[expr {$y / (20 * $dbu)}] $iterm
+    }
+    dict for {bin iterms} $bins {
+      set xs {}
+      set ys {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
+      set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
+      buffer_loads $net $iterms [[$driver getMaster] getName] $x $y clkfar
+      incr far_buffers
+      puts [format "Far sinks of %s: %d behind a buffer at (%.1f, %.1f)" [$net getName] [llength $iterms] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  puts "Far-sink buffers: $far_buffers"
+}
+
 # Port budgets now count from the tree's mean arrival
 estimate_parasitics -placement
 read_constraints
 add_group_margins
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -150,9 +199,11 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
 estimate_parasitics -placement
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
+if {![info exists hold_repair_at_route]} {
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_delay_cells
+}
 detailed_placement -max_displacement {80 80}
 optimize_mirroring
 check_placement -verbose

@@ -36,16 +36,25 @@ if {$overflow > 2000} {
 estimate_parasitics -global_routing
 read_constraints
 add_group_margins
+
 report_worst_slack -max
 report_worst_slack -min
 
-# Slew, capacitance and fanout, then legal again
-repair_design
+# Slew, capacitance and fanout, then legal again. The margins stand for
+# what the extracted wires add: with none, the ECO stage found 53 slew
+# misses in the readout and 82 in the bank (run F5).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement {80 80}
 global_route -end_incremental -allow_congestion
 
-# Setup
+# Setup, after the hold cells that setup-critical paths no longer need.
+# Cells and nets that our own procedures make or remove are changed inside
+# the router's incremental mode, which tracks them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+trim_hold_cells {SS FF} [expr {$hold_margin + 10}] [expr {$setup_margin + 20}]
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
@@ -62,8 +71,9 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_delay_cells
 global_route -start_incremental
+repair_hold_leftovers [expr {$hold_margin + 5}] 3
+set_dont_use $hold_delay_cells
 detailed_placement -max_displacement {80 80}
 global_route -end_incremental -allow_congestion
 

@@ -62,11 +62,18 @@ repair_design
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
+trim_hold_cells {SS FF} $hold_margin [expr {$setup_margin + 10}]
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 # Buffer removal is left out: on the top's routed database it crashed the
 # resizer (signal 11 in stitchTrees, run F3)
 repair_timing -setup -max_passes $repair_passes -skip_buffer_removal
+
+# Hold misses left, last, because the resizer loses track of the
+# parasitics of cells made outside it (EST-0104)
+unset_dont_use $hold_delay_cells
+repair_hold_leftovers $hold_margin 3
+set_dont_use $hold_delay_cells
 
 # Only new and resized cells move
 set changed {}

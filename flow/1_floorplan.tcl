@@ -36,16 +36,14 @@ set row_height 0.27
 lassign $core_margin margin_x margin_y
 switch $level {
   acc_bank {
-    set needed [expr {$cell_area * (1 + $repair_allowance) + $macro_area}]
     set core_w $core_width
-    set core_h [snap [expr {$needed / $core_utilization / $core_w}] [expr {2 * $row_height}]]
+    set core_h $core_height
   }
   acc_readout {
-    set needed [expr {$cell_area * (1 + $repair_allowance) + $macro_area}]
     source build/acc_bank/outline.tcl
     set stack_h [expr {$bank_count * $die_height + ($bank_count - 1) * $stack_channel}]
     set core_h [expr {$stack_h - 2 * $margin_y}]
-    set core_w [snap [expr {$needed / $core_utilization / $core_h}] $site_width]
+    set core_w $core_width
 
     # The output-buffer macros need logic room beside their pins, even where
     # that leaves the core less full than planned

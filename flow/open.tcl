@@ -147,3 +147,229 @@ proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
 }
+
+# A buffer of the given master between a net and some of its loads, placed
+# at (x, y) in database units. insert_buffer crashed on the tree's nets
+# (signal 11 in makeNewInstName), so the cell is made in the database.
+proc buffer_loads {net iterms master x y prefix} {
+  global buffer_count
+  if {![info exists buffer_count]} {
+    set buffer_count 0
+  }
+  set block [ord::get_db_block]
+  set name ${prefix}_[incr buffer_count]
+  while {[$block findInst $name] ne "NULL"} {
+    set name ${prefix}_[incr buffer_count]
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $inst
+}
+
+# Hold misses that repair_timing leaves (RSZ-0064) get a delay cell in front
+# of the endpoint pin alone. The bank's last misses were scan inputs whose
+# driver also feeds a loop stage, where repair adds no delay (run F5). An
+# endpoint gets them only with setup slack to spare. The new cells sit at
+# their pins, so their wires are left out of the parasitics until the next
+# estimate.
+proc repair_hold_leftovers {margin rounds} {
+  global hold_delay_cells
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Endpoints are looked up in the database before the first edit, which
+    # frees the timer's paths
+    set iterms {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < 2 * $margin + 60} {
+        puts "Hold leftover $name: setup slack $setup ps leaves no room"
+        continue
+      }
+      # The database keeps the brackets of generated names escaped
+      set cell_name [get_full_name [get_cells -of_objects $pin]]
+      set inst [$block findInst $cell_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $cell_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "hold leftover $name: no instance $cell_name in the database"
+      }
+      lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
+    }
+    if {![llength $iterms]} break
+    set cell [lindex $hold_delay_cells [expr {min($round + 1, [llength $hold_delay_cells] - 1)}]]
+    # Each cell sits at its pin, which on a partition can be far from the
+    # instance's origin
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      buffer_loads [$iterm getNet] [list $iterm] $cell $x $y hold_leftover
+      incr added
+    }
+  }
+  puts "Hold leftovers: $added delay cells"
+}
+
+# Output pin's instance on a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Clock pins of flops, and the clock nets that reach them from a buffer
+proc register_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![$master isBlock]
+    && [regexp {^(SDF|DFF)} [$master getName]]}]
+}
+proc leaf_nets {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match *BUF* [[$driver getMaster] getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[register_pin $iterm]} {
+        lappend leaves $net
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+# Mean clock arrival (ps) at a leaf's flops
+proc leaf_arrival {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![register_pin $iterm]} continue
+    lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# A leaf whose flops arrive more than limit (ps) ahead of the mean of all
+# flops gets buffers of its own size ahead of it, at most four, one a round.
+# The prepare script runs before each round's edits and the refresh script
+# after them, to bring the parasitics up to date. Global route must be in its
+# incremental mode before the cells are made: made ahead of it, their nets
+# crashed the router's callbacks in detailed_placement (signal 11 in
+# addDirtyNet).
+proc balance_early_leaves {limit prepare refresh} {
+  set block [ord::get_db_block]
+  set leaves [leaf_nets $block]
+  set sum 0.0
+  set count 0
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {![register_pin $iterm]} continue
+      set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  puts [format "Mean clock arrival of %d flops: %.1f ps" $count $mean]
+  set added [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set late_enough 1
+    foreach net $leaves {
+      if {[leaf_arrival $net] < $mean - $limit} {
+        set late_enough 0
+        break
+      }
+    }
+    if {$late_enough} break
+    uplevel #0 $prepare
+    set early 0
+    foreach net $leaves {
+      set arrival [leaf_arrival $net]
+      if {$arrival >= $mean - $limit} continue
+      set driver [net_driver $net]
+      lassign [$driver getLocation] x y
+      set input [$driver findITerm A]
+      buffer_loads [$input getNet] [list $input] [[$driver getMaster] getName] $x $y clkearly
+      dict incr added [$net getName]
+      incr early
+      puts [format "Early leaf %s at %.1f ps: buffer %d ahead" [$net getName] $arrival [dict get $added [$net getName]]]
+    }
+    uplevel #0 $refresh
+  }
+  puts "Early leaves: [dict size $added], buffers [tcl::mathop::+ 0 {*}[dict values $added]]"
+}
+
+# Hold delay cells on paths short of setup slack come out where the hold
+# slack through them, less their own delay, still meets the margin at every
+# corner. The top's tree stage put three HB4 cells on many mxu_ inputs, of
+# which routed timing needed two, while those paths missed setup by 19 ps
+# (run F5).
+proc trim_hold_cells {corners hold_margin setup_limit} {
+  global hold_delay_cells
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $hold_delay_cells [[$inst getMaster] getName]] < 0} continue
+    set name [$inst getName]
+    set output [get_pins $name/Y]
+    set setup [get_property $output slack_max]
+    if {$setup eq "" || $setup >= $setup_limit} continue
+    set spare 1
+    foreach corner $corners {
+      set path_end [lindex [find_timing_paths -path_delay min -through $output -corner $corner] 0]
+      if {$path_end eq ""} {
+        set spare 0
+        break
+      }
+      set input_arrival ""
+      set output_arrival ""
+      foreach point [get_property $path_end points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {$pin_name eq "$name/A"} {
+          set input_arrival [get_property $point arrival]
+        } elseif {$pin_name eq "$name/Y"} {
+          set output_arrival [get_property $point arrival]
+        }
+      }
+      if {$input_arrival eq "" || $output_arrival eq ""
+          || [get_property $path_end slack] - ($output_arrival - $input_arrival) < $hold_margin} {
+        set spare 0
+        break
+      }
+    }
+    if {!$spare} continue
+    # The resizer removes it, so that the parasitics and the router follow.
+    # Removed in the database, the cell left the estimator inconsistent for
+    # the next repair (EST-0104). remove_buffers with no instance that
+    # matches strips every buffer, so the name is checked first.
+    # The resizer keeps its hands off cells that are dont_use (RSZ-0097)
+    if {[$block findInst $name] eq "NULL"} continue
+    unset_dont_use $hold_delay_cells
+    remove_buffers $name
+    set_dont_use $hold_delay_cells
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  puts "Hold cells removed on setup-critical paths: $removed"
+}

@@ -62,6 +62,11 @@ set clock_tree_options {}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# Slew and capacitance repair before route keeps this share (%) of the
+# limits in hand
+set slew_margin 20
+set cap_margin 20
+
 # Hold repair keeps this much (ps) in hand, because hold inside a block reads
 # 4 to 6 ps worse in flat timing than alone
 set hold_margin 10

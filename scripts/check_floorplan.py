@@ -15,7 +15,6 @@ from collections import Counter, defaultdict
 import odb
 
 # Targets of the floorplan
-UTILIZATION_TOLERANCE = 0.02
 MINIMUM_HALO = 1.0
 MINIMUM_PIN_CHANNEL = 5.0
 TARGETS = {
@@ -109,10 +108,17 @@ class Checker:
 
     def check_settings(self):
         target = self.target
-        if target["utilization"] is not None:
-            setting = self.settings.get("core_utilization")
-            if not isinstance(setting, float) or abs(setting - target["utilization"]) > 1e-3:
-                self.fail(f"setting core_utilization is {setting}, target {target['utilization']}")
+        # The outline is fixed at RTL freeze, so the core must be the one that
+        # the settings give
+        core = self.block.getCoreArea()
+        for name, size in (("core_width", core.dx()), ("core_height", core.dy())):
+            setting = self.settings.get(name)
+            if setting is None:
+                continue
+            if not isinstance(setting, float) or abs(setting - self.um(size)) > 1e-3:
+                self.fail(f"core {name[5:]} {self.um(size):.3f} um, setting {name} is {setting}")
+        if target["utilization"] is not None and "core_width" not in self.settings:
+            self.fail("setting core_width is missing")
         low, high = target["signal_layers"]
         if self.settings.get("max_routing_layer") != high:
             self.fail(f"setting max_routing_layer is {self.settings.get('max_routing_layer')}, target {high}")
@@ -141,9 +147,10 @@ class Checker:
             used += self.um(master.getWidth()) * self.um(master.getHeight())
         utilization = used / core_area
         self.notes.append(f"utilization {100 * utilization:.1f}% of a {self.um(core.dx()):.2f} x {self.um(core.dy()):.2f} um core")
-        if abs(utilization - self.target["utilization"]) > UTILIZATION_TOLERANCE:
-            self.fail(f"utilization {100 * utilization:.1f}%, target {100 * self.target['utilization']:.0f}% "
-                      f"+- {100 * UTILIZATION_TOLERANCE:.0f}")
+        # Placed cells only grow through the tree, hold repair and routing,
+        # so placement must already be within the routed limit
+        if utilization > self.target["utilization"]:
+            self.fail(f"utilization {100 * utilization:.1f}%, at most {100 * self.target['utilization']:.0f}%")
 
     def macros(self):
         return [inst for inst in self.instances() if inst.getMaster().isBlock()]

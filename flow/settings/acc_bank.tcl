@@ -1,11 +1,12 @@
 # Bank partition settings by stage
 source [file join [file dirname [info script]] stack.tcl]
 
-# Floorplan: the width sets the stack's height, and with it the readout's
-# shape; the height follows from the area
+# Floorplan: the outline fixed at RTL freeze. The routed bank of run F5 held
+# 7,427 um2 of cells, taps and macros, which fills 51% of 14,563 um2; the
+# height is rounded up to 62.10 um (an even number of rows), which leaves
+# that design at 49.9% and the final design, about 500 um2 larger, near 53%.
 set core_width 239.76
-set core_utilization 0.51
-set repair_allowance 0.04
+set core_height 62.10
 set core_margin {1.08 1.08}
 set level_macros {fakeregfile_128x64}
 set partition_views {}
@@ -23,15 +24,18 @@ set pins_east {blk_data* blk_valid blk_ready}
 # Power grid
 set rail_layers {M1 M2}
 set strap_layers {M5 M6}
-set strap_pitch {5.4 5.4}
+# The M5 straps stand every 2.7 um. At 5.4 um each rail-to-strap via stack
+# fed 2.9 um2 of rows through single cuts, and the drop reached 0.82% on VDD
+# and 0.89% on VSS near the clock's root buffers (run F5, limit 0.5%).
+set strap_pitch {2.7 5.4}
 set strap_width {0.12 0.288}
 
 # Placement
 set place_density 0.60
 
-# Repair: detailed placement took 1 to 3 ps back from the loop stages, so
-# repair keeps 10 ps in hand
-set setup_margin 10
+# Repair: routing took 8 to 13 ps from the loop stages after global route
+# (run F5), so repair keeps 25 ps in hand
+set setup_margin 25
 set repair_passes 10
 
 # Reports: the three loop stages, by the registers that end them, need 15%
@@ -43,9 +47,15 @@ set endpoint_groups {
 }
 
 # Clock tree: small leaf clusters keep the clock-pin slew at typical under
-# 60 ps
-set clock_cluster_size 16
-set clock_cluster_diameter 20
+# 60 ps. With 16 sinks within 20 um, the exponent's leaves reached 66 ps
+# (run F5).
+set clock_cluster_size 12
+set clock_cluster_diameter 15
+# A leaf's sinks beyond this reach (um) get a buffer halfway to them, and a
+# leaf whose flops arrive this much (ps) ahead of the mean gets buffers ahead
+# of it
+set clock_leaf_reach 25
+set clock_early_limit 30
 
 # Routing
 set min_routing_layer M2

@@ -1,12 +1,12 @@
 # Readout partition settings by stage
 source [file join [file dirname [info script]] stack.tcl]
 
-# Floorplan: the stack's full height, width from the area
+# Floorplan: the stack's full height, and a width fixed at RTL freeze.
 # The specification asks for 54%. At that width (49.4 um) every vertical
 # layer of the readout ran at 65 to 81% of its tracks and global route
-# overflowed beside the buffer macros, so the core is widened until it routes.
-set core_utilization 0.46
-set repair_allowance 0.04
+# overflowed beside the buffer macros, so the core keeps the 58.05 um with
+# which it routed clean (run F5).
+set core_width 58.05
 set core_margin {1.08 1.08}
 set level_macros {fakeram7_64x256}
 set partition_views {}
@@ -39,9 +39,15 @@ set setup_margin 0
 set repair_passes 10
 
 # Clock tree: small leaf clusters keep the clock-pin slew at typical under
-# 60 ps
-set clock_cluster_size 16
-set clock_cluster_diameter 20
+# 60 ps. With 16 sinks within 20 um, six gather registers reached 63.6 ps
+# once the lower density had spread them (run F5).
+set clock_cluster_size 12
+set clock_cluster_diameter 15
+# A leaf's sinks beyond this reach (um) get a buffer halfway to them, and a
+# leaf whose flops arrive this much (ps) ahead of the mean gets buffers ahead
+# of it
+set clock_leaf_reach 25
+set clock_early_limit 30
 
 # Routing
 set min_routing_layer M2

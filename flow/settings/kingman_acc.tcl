@@ -62,6 +62,14 @@ set clock_gate_fanout 128
 # input where buffers took several (16,269 buffers with the stock tree, and
 # RSZ-0060 at a limit of 30%), and the limit is raised as well.
 set hold_buffer_percent 80
+# Hold is repaired from global route on, not at the tree. At the tree's own
+# wire estimate the ingress registers looked 100 ps later against the mean
+# than once routed, and the three HB4 cells that the tree stage put on many
+# mxu_ inputs then cost those paths 19 ps of setup (run F5).
+set hold_repair_at_route 1
+# Each mxu_ input needs two or three HB4 cells for hold at FF, and the third
+# costs its setup at SS, so the top keeps 5 ps of hold in hand rather than 10
+set hold_margin 5
 
 # Routing
 set min_routing_layer M2

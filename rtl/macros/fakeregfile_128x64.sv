@@ -12,11 +12,17 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] memory [128];
+  logic        collision;
+
+  // The macro gives no defined read data for a row written on the same edge.
+  // We return the stored word inverted rather than 'x, because mutant runs
+  // read this model through Yosys, which drops an 'x operand.
+  assign collision = wen_in && waddr_in == raddr_in;
 
   // Read data holds between reads
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= memory[raddr_in] ^ {64{collision}};
     end
   end
 
