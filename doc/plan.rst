@@ -235,7 +235,9 @@ The outlines were fixed from the routed partitions of run F5 (``runs/f5_fifth_pa
 7,427 um2 of cells, taps and macros, 8% more than placed, because the tree, its hold cells and the repairs
 before and after routing add cells. At 51% that needs a core of 14,563 um2, so the bank core is 239.76 by
 62.10 um (230 rows), which the base fills to about 50% and the final design, some 500 um2 larger, to about 53%.
-The stack of four banks is then 276.48 um high. The readout keeps its 58.05 um width at the stack's height.
+The stack of four banks is then 276.48 um high. The readout keeps its 58.05 um width at the stack's height,
+and the top's core follows from the ingress column, the stack, the readout and the control strip
+(``flow/1_floorplan.tcl``).
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -250,8 +252,8 @@ The stack of four banks is then 276.48 um high. The readout keeps its 58.05 um w
      - 58.05 x 274.32
      - 60.21 x 276.48
    * - ``kingman_acc``
-     - from ``flow/1_floorplan.tcl`` around the partitions
-     - see ``runs/f6_sixth_pass.rst``
+     - 322.11 x 290.52
+     - 326.43 x 294.84
 
 Clock trees
 -----------

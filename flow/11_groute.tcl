@@ -48,13 +48,7 @@ global_route -start_incremental
 detailed_placement -max_displacement {80 80}
 global_route -end_incremental -allow_congestion
 
-# Setup, after the hold cells that setup-critical paths no longer need.
-# Cells and nets that our own procedures make or remove are changed inside
-# the router's incremental mode, which tracks them.
-estimate_parasitics -global_routing
-global_route -start_incremental
-trim_hold_cells {SS FF} [expr {$hold_margin + 10}] [expr {$setup_margin + 20}]
-global_route -end_incremental -allow_congestion
+# Setup
 estimate_parasitics -global_routing
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]

@@ -62,7 +62,6 @@ repair_design
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_delay_cells
-trim_hold_cells {SS FF} $hold_margin [expr {$setup_margin + 10}]
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
 # Buffer removal is left out: on the top's routed database it crashed the

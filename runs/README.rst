@@ -250,6 +250,36 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - 0 after seven passes
      - 3,479
      - see note
+   * - F6
+     - ``acc_bank``
+     - routed on the frozen outline, ECO left out, final database, routed timing and sign-off run
+     - +62.7 routed
+     - 0
+     - -58.0 routed
+     - 0
+     - 0 after eight passes
+     - 5,179
+     - 50.4% routed
+   * - F6
+     - ``acc_readout``
+     - routed on the frozen outline, ECO, final database, routed timing and sign-off run
+     - +2.1 routed
+     - 0
+     - +10.4 routed
+     - 111
+     - 0 after the route and after the ECO
+     - 4,209
+     - 46.5% routed
+   * - F6
+     - ``kingman_acc``
+     - global route on the partitions' views of their tree stage
+     - -26.2
+     - -1,285
+     - +9.2
+     - 0
+     - not run
+     - 3,416 placed
+     - see note
    * - F0
      - ``acc_bank`` (final design)
      - detailed placement in the base outline
@@ -269,7 +299,7 @@ Records: :doc:`p1_placement` (the first placement of every level), :doc:`cell_co
 :doc:`f1_first_pass` (the first run of every level through routing), :doc:`f2_second_pass` (the top's
 spine and floorplan, and the bounded route of the partitions), :doc:`f3_third_pass` (every level to GDS and its
 first full sign-off run), :doc:`f4_fourth_pass` (hold before detailed route, and the route's convergence), :doc:`f5_fifth_pass` (pins clear
-of the straps, and the first clean routes) and :doc:`f0_final_trial` (the final design placed
+of the straps, and the first clean routes), :doc:`f6_sixth_pass` (the frozen outlines, and the repairs before route) and :doc:`f0_final_trial` (the final design placed
 in the base outline). F1's bank and readout WNS and TNS include the bank's 187 ps loop-stage
 reserve on its loop registers; the top's F1 figures rest on partition views of their clock-tree stage. F3's
 routed figures are ``flow/final_timing.tcl`` at SS (setup) and FF (hold) in functional mode, without the reserve,

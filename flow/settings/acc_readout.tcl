@@ -43,11 +43,8 @@ set repair_passes 10
 # once the lower density had spread them (run F5).
 set clock_cluster_size 12
 set clock_cluster_diameter 15
-# A leaf's sinks beyond this reach (um) get a buffer halfway to them, and a
-# leaf whose flops arrive this much (ps) ahead of the mean gets buffers ahead
-# of it
+# A leaf's sinks beyond this reach (um) get a buffer halfway to them
 set clock_leaf_reach 25
-set clock_early_limit 30
 
 # Routing
 set min_routing_layer M2

@@ -12,20 +12,15 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 ## Status
 
-The latest layout run is the fifth pass (run F5, [runs/f5_fifth_pass.rst](runs/f5_fifth_pass.rst)). It keeps
-the partitions' M6 pins out of the rows of their M6 straps, stops the straps at the core edge, places the
-readout at a lower density, puts the bank's and the top's M5 straps on the M3 grid and thins the cuts between
-the rails. With these, detailed route converged for the first time at every level: the readout routed to no
-violation in eight passes (90 minutes at 7 threads), the bank in seven (154 minutes) and the top in seven (97
-minutes). Run F4 had stopped its routes in the third pass, before the router's fast passes begin. The readout
-went on through its ECO stage to GDS, and `signoff run` on it (without coverage, mutants and record) passed
-routing, DRC, LVS, slack, power, IR drop and the netlist runs. Its open items are slew on two pins and clock-pin
-slew on six (see the table). The ECO stage was left out in the bank and the top so that the run would end within
-the session, and the top was built and timed on the bank's view of global route and the readout's final view.
-No level passes as a whole, so nothing is signed off. The figures of run F5 come from commit 5ba5292 (readout)
-and 38fbe19 (bank and top; the flow is otherwise the same), with the readout's views and the bank's final views
-from 03098c4. Figures marked F4 or F3 come from those runs ([runs/f4_fourth_pass.rst](runs/f4_fourth_pass.rst),
-[runs/f3_third_pass.rst](runs/f3_third_pass.rst)).
+The latest layout run is the sixth pass (run F6, [runs/f6_sixth_pass.rst](runs/f6_sixth_pass.rst)), from commit
+4017e30 with the fixes that the record names. It fixes the partition outlines from the routed area of run F5,
+stands the bank's M5 straps every 2.7 um against its IR drop, gives far clock sinks and the SRAM clock pins
+buffers of their own, and keeps slew and hold margins before the route so that the ECO has less to do. The
+partitions were rebuilt from their floorplans and routed again; the top was taken to global route on the
+partitions' views of their tree stage and was not routed in this run. No level passes as a whole, so nothing is
+signed off. Figures marked F5 or earlier come from those runs ([runs/f5_fifth_pass.rst](runs/f5_fifth_pass.rst),
+[runs/f4_fourth_pass.rst](runs/f4_fourth_pass.rst), [runs/f3_third_pass.rst](runs/f3_third_pass.rst)); the
+top's routed picture is of run F5, on the outline before RTL freeze.
 
 ![Top level, routed in run F5: ingress column on the west, four banks, readout on the east, control strip in the south](runs/kingman_acc_routed.png)
 
@@ -33,46 +28,57 @@ from 03098c4. Figures marked F4 or F3 come from those runs ([runs/f4_fourth_pass
 |---|---|---|---|
 | Throughput (`bench_accum_per_cycle`) | 64 a cycle | 64.0 | `signoff run`, bench, run F4 |
 | Workload throughput with drains | bound 56.7 for the tile mix | 57.96 | `test=workload`, run F4 |
-| Testbench runs | all pass | 16 of 16 items pass (12 tests) on the RTL; the final design's bench passes with the same 12 runs | `signoff run`, bench, runs F4 and F5 |
-| Coverage | 90% of lines and branches | bank 100% / 100%, readout 100% / 100% (2 points excluded) (F3); top 100% / 100% (6 of 525 points excluded, with reasons in signoff/kingman_acc.toml) | `signoff run`, runs F3 and F4 |
-| Mutants | 85% of all, 70% of control | bank 28 of 30, 19 of 20; readout 30 of 30, 17 of 20; top passes both | `signoff run`, run F4; survivors in tb/README.rst and signoff/pending |
+| Testbench runs | all pass | 16 of 16 items pass (12 tests) on the RTL; the final design's bench passes with the same 12 runs | `signoff run`, bench, runs F4 to F6 |
+| Coverage | 90% of lines and branches | bank 100% / 100% (200 lines, 54 branches), top 100% / 100% (961 lines, 340 branches; 6 points excluded with reasons), readout 100% / 100% (2 points excluded, F3) | `signoff run`, coverage, runs F3 and F6 |
+| Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20; readout 30 of 30, 17 of 20 (F4); top 28 of 30, 20 of 20 | `signoff run`, mutants, runs F4 and F6; survivors in tb/README.rst and signoff/pending |
 | Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +12.6 ps (F3) | runs F1, F3 |
-| Global-route overflow | none | bank 292, readout 135, top 0 | run F5 |
-| Detailed route | no violation | bank 0, readout 0 (after its ECO as well), top 0 | run F5 |
-| Routed setup / hold WNS, func, SS / FF | not negative | readout +34.4 / +10.7 ps; bank +47.6 / -21.8 ps without its ECO; top routed -19.2 / +0.8 ps on the bank's view of global route, without its ECO (shift hold -1.3 ps at FF) | `flow/final_timing.tcl`, run F5 |
-| Loop-stage slack, bank, routed | 187 ps each | 173.6, 179.3, 193.8 ps (without the ECO) | run F5 |
-| Clocks at the top | port skew and slew limits | pass on the routed top with the partitions' views (F5); flat, the readout's registers 72 to 94 ps after the banks' (F3), the top's core_clk port registers 46.7 ps from their mean (limit 30) | `signoff run` and `scripts/port_clock_skew.tcl`, run F3 |
-| Utilization, bank / readout | 51% / 54% | 54.1% / 49.7% routed (readout widened, run R1) | `scripts/check_utilization.py`, run F5 |
-| Flat timing, func setup / hold | not negative | setup -642.8 ps at SS, hold -43.6 ps at FF (F3; not run since) | `scripts/flat_timing.tcl`, run F3 |
-| Channels between partitions | at most 12 um | 6.65 um widest | `scripts/check_channels.py`, run F3 |
-| SLVT share, bank / readout / top | at most 32% | 1.3% / 0.0% (F5) / 0.8% (F3) | `scripts/vt_share.py` on the final databases |
-| Scan chains | shift through every chain | bank 4 of 4 and readout 4 of 4 on their routed netlists (F5); the top's on the placed netlists | `scripts/scan_shift` |
+| Global-route overflow | none | bank 0, readout 111, top 0 | run F6 |
+| Detailed route | no violation | bank 0, readout 0 (and after its ECO); top not routed in F6 (0 in F5) | run F6 |
+| Routed setup / hold WNS, func, SS / FF | not negative | readout +2.1 / +10.4 ps; bank +62.7 / -58.0 ps without its ECO; top at global route -26.2 / +9.2 ps | `flow/final_timing.tcl`, run F6 |
+| Loop-stage slack, bank, routed | 187 ps each | 122.1, 113.8, 169.6 ps (without the ECO; F5 173.6, 179.3, 193.8) | run F6 |
+| Clocks | port skew and clock-pin slew limits | readout port skew 84.2 ps and clock-pin slew at TT 90.8 ps; bank port skew 101.8 ps and clock-pin slew 117.8 ps (limits 62.5 and 60 ps); top not timed routed | `signoff run`, clocks, run F6 |
+| Utilization, bank / readout | 51% / 54% | 50.4% routed / 46.5% routed | `scripts/check_utilization.py`, run F6 |
+| Flat timing, func setup / hold | not negative | not run since F3 (setup -642.8 ps at SS, hold -43.6 ps at FF, on the old outline) | `scripts/flat_timing.tcl`, run F3 |
+| Channels between partitions | at most 12 um | 6.59 um widest | `scripts/check_channels.py`, placed top, run F6 |
+| SLVT share, bank / readout / top | at most 32% | 4.2% (F6) / 0.0% (F6) / 0.8% (F3) | `scripts/vt_share.py` on the final databases |
+| Scan chains | shift through every chain | bank 4 of 4 and readout 4 of 4 on their routed netlists (F5); not rerun on F6 | `scripts/scan_shift` |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
-| Final design, bank | in the base outline and pins, 55% | 53.7%, loop stages 202 / 194 / 202 ps, outline and pins unchanged | [run F0](runs/f0_final_trial.rst) |
-| Power on the workload | no target (1.2 mW a macro for IR) | readout 12.7 mW, bank 65.9 mW, top's own cells 10.3 mW (estimate) | `signoff run`, power, run F5 |
-| IR drop | 0.5% a partition, 2.0% at the top | readout 0.16% VDD / 0.18% VSS (F5); bank 0.82% VDD / 0.89% VSS (F5); top 1.27% VDD / 1.61% VSS (F5, bank and readout power from their views) | `signoff run`, ir, runs F4 and F5 |
-| DRC / LVS | no class beyond a stock block's / clean | readout and bank pass both (F5; DRC on the 37 and 36 windows that the deck drew); top not run | `signoff run`, run F5 |
-| Sign-off | SIGNOFF PASS | readout SIGNOFF FAIL with 19 checks passed (run without coverage, mutants and record): its own misses are clock-pin slew at TT (63.6 ps on 6 pins, limit 60) and slew on two pins (0.3265 ns, limit 0.32), and the other failures were F4 pending rows that nothing failed under any more; the top's routing, grid, placement, structure, clocks, sdc, exceptions, power and IR drop pass on its routed database, while crossings and constrained fail on the banks' `scan_out` in the bank's early view; bank SIGNOFF FAIL with 14 checks passed (routing, DRC and LVS failed only on F4 pending rows), open on IR drop, hold, slew and clocks | `signoff run`, run F5 |
+| Final design, bank | in the base outline and pins, 55% | 53.7% in the outline before freeze, loop stages 202 / 194 / 202 ps, outline and pins unchanged | [run F0](runs/f0_final_trial.rst) |
+| Power on the workload | no target (1.2 mW a macro for IR) | readout 13.0 mW, bank 66.4 mW (F6); top's own cells 10.3 mW (F5, estimate) | `signoff run`, power, run F6 |
+| IR drop | 0.5% a partition, 2.0% at the top | readout 0.37% VDD / 0.26% VSS, bank 0.50% VDD / 0.58% VSS (F6; bank 0.82% / 0.89% in F5); top 1.27% VDD / 1.61% VSS (F5, old outline) | `signoff run`, ir, runs F5 and F6 |
+| DRC / LVS | no class beyond a stock block's / clean | readout and bank pass both (F6); top not run | `signoff run`, run F6 |
+| Sign-off | SIGNOFF PASS | readout SIGNOFF PARTIAL, 19 checks passed, open on clocks and electrical (run without design, bench, coverage, mutants, gatesim, rtl and the project checks); bank SIGNOFF PARTIAL, 17 checks passed, open on IR drop, slack (hold), clocks and electrical (also without antenna); top not run on a routed database in F6 | `signoff run`, run F6 |
 
 Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
-the RTL of every level at full size; the testbench and its coverage; the final design's RTL and testbench patches
-in `eco/`, with its bench at the twelve base runs, and its placement inside the base bank's outline and pins;
-every stage of the flow from netlist to GDS, run at every level; a clean detailed route of every level; the
-readout's routed timing, DRC, LVS, power and IR drop; the bank's DRC, LVS and power; the top's power and IR
-drop; the netlist simulations from every start state (the partitions' on their routed netlists in F4 and F5,
-the top's on its global-route netlist in F4), and the partitions' crossings.
+the RTL of every level at full size, now frozen; the testbench, its coverage and the mutant bars at every level;
+the final design's RTL and testbench patches in `eco/`; every stage of the flow from netlist to GDS; a clean
+detailed route of both partitions on the frozen outlines; the readout's routed timing in both modes; the
+partitions' utilization and the channels at the top.
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending): the ECO stage, whose route on a routed
-database took as long as the route itself (88 minutes for the readout's 24 new cells), so it was left out in the
-bank and the top; the bank's hold misses on scan-in paths between lanes (-21.8 ps at FF) and its loop-stage reserve on
-stages 1 and 2 (173.6 and 179.3 ps against 187), which wait for that ECO; the bank's utilization (54.1% against
-51%), IR drop (0.89% against 0.5%), slew on 82 pins at SS, which the ECO would also repair, and its clocks
-(port-register skew 71.7 ps against 62.5, clock-pin slew at TT 203.7 ps on 20 pins); the readout's two slew misses and six clock pins over the clock slew
-limit; the top on the partitions' final views, with its ECO (slew on 37 pins, ingress setup -19.2 ps), DRC, LVS
-and the banks' `scan_out` crossings; flat timing and the clock balance between the levels; the mutant survivors of
-the partitions' own draws, which the ports cannot show; the readout's utilization (49.7% against 54%, see
-[run R1](runs/r1_readout_congestion.rst)); the cell count, 56% over the estimate. RTL freeze is not declared,
-because no level has yet passed sign-off.
+Open, each with its figure and cause in [signoff/pending](signoff/pending): the bank's IR drop (0.58% against 0.5%), its hold (-58 ps at FF on the write data of one SRAM), slew on 212 pins and its loop stages (113.8 ps against 187), which regressed on the taller core; the clocks of both partitions (port-register skew and clock-pin slew); the readout's one slew pin; the top on the frozen
+outline, whose ingress paths miss setup by 26 ps at global route because the ingress column's clock spreads by
+about 90 ps, and which was not routed in run F6, so its DRC, LVS, flat timing and port clock skew are open; the
+ECO stage, whose route took 110 minutes for the readout's 35 new cells and was left out at the bank; the cell
+count, 56% over the estimate; the readout's utilization (46.5% against 54%, widened so that it routes). The final
+design has not yet been placed in the frozen outline.
+
+## RTL freeze
+
+RTL freeze is declared with this commit. Runs F5 and F6 asked for no change to the design's RTL. The last change
+under `rtl/` is to our simulation model of the bank's register-file macro, which now returns the stored word
+inverted when a row is read and written on one edge, as the real macro gives no defined data then; it lets the
+bench catch two bank mutants and changes no synthesized cell. From here on an RTL change needs a reason from a
+report, a review or a failing test.
+
+The outlines follow from the routed area of run F5 (cells, taps and macros inside each core), as
+[doc/plan.rst](doc/plan.rst) derives. The readout is wider than 54% would make it, because at 54% its gather did
+not route ([run R1](runs/r1_readout_congestion.rst)).
+
+| Level | Routed area, F5 (um2) | Core (um) | Die (um) | Utilization it gives |
+|---|---|---|---|---|
+| `acc_bank` | 7,427 | 239.76 x 62.10 | 241.92 x 64.26 | 49.9% in the base, about 53% with the final design (limits 51% and 55%) |
+| `acc_readout` | 7,356 | 58.05 x 274.32 | 60.21 x 276.48 | 46.2% (specification 54%) |
+| `kingman_acc` | around the partitions, plain channels at most 6.59 um | 322.11 x 290.52 | 326.43 x 294.84 | near-square (1.11 : 1) |
 
 ## Tools
 
@@ -102,12 +108,13 @@ bank through global placement with its checks, and `signoff run --early` on ever
 | `make power-sources` | the top's bump feed points, written to `signoff/kingman_acc.power.toml` |
 | `make final-rtl final-synth final-bench final-place final-compare` | the final design: patched copy, synthesis, testbench, placement in the base outline, outline and pin comparison |
 
-`make signoff` has not yet run from a clean checkout to its end, so its total time is not known. In run F5, at
-7 threads a level and with up to three levels side by side on 15 cores: synthesis to global route took about
-35 minutes a partition; detailed route took 90 minutes for the readout, 154 for the bank and 97 for the top; the
-readout's ECO took 88 minutes; the final database, GDS, routed timing and views took about 10 minutes a level;
-and `signoff run` on the readout without coverage and mutants took 65 minutes at `-j 2` beside two routes. In
-run F3 `signoff run` on the top at `-j 8` was stopped by the kernel in DRC and LVS at 41 GB.
+`make signoff` has not yet run from a clean checkout to its end, so its total time is not known. In run F6, on
+15 cores shared by up to three levels: floorplan to the tree stage took about 10 minutes a partition, the
+global-route stage with its repairs 44 minutes at the bank and 20 at the readout, detailed route 103 minutes for
+the bank at 10 threads and 123 for the readout at 5, and the readout's ECO 110 minutes at 5 threads. The top took
+about 45 minutes from synthesis to global route at 2 threads. In run F5 `signoff run` on the readout without
+coverage and mutants took 65 minutes at `-j 2` beside two routes, and in run F3 `signoff run` on the top at
+`-j 8` was stopped by the kernel in DRC and LVS at 41 GB.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
