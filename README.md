@@ -64,7 +64,7 @@ design has not yet been placed in the frozen outline.
 
 ## RTL freeze
 
-RTL freeze is declared with this commit. Runs F5 and F6 asked for no change to the design's RTL. The last change
+RTL freeze is declared at commit 7cf1aba: the RTL, the macro models and the testbench of that commit are frozen. Runs F5 and F6 asked for no change to the design's RTL. The last change
 under `rtl/` is to our simulation model of the bank's register-file macro, which now returns the stored word
 inverted when a row is read and written on one edge, as the real macro gives no defined data then; it lets the
 bench catch two bank mutants and changes no synthesized cell. From here on an RTL change needs a reason from a
