@@ -282,6 +282,12 @@ The specification allows 2.5% static IR drop per rail. The drops of the levels a
 partition and 2.0% to the top, whose mesh carries every partition's current and all 34 macros. Each macro is
 taken as 1.2 mW at full rate.
 
+The top's M8 straps repeat every 10 um and are 2.0 um wide, the widest that M8 allows, because the ingress column's
+nearest VSS bumps lie 30 to 40 um east of it and its current crosses that distance on M8. The top's IR analysis
+draws a partition's current from the middle of each of its supply pin shapes, so the partitions' abstracts give
+each M6 strap as abutting segments of 10.8 um, the pitch of the top's M7 straps. With whole straps a bank's
+current came from 12 points and the top read 8.6% of drop, where the bank's own grid spreads it along every strap.
+
 Vt and utilization
 ------------------
 

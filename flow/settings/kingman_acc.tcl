@@ -30,9 +30,13 @@ set strap_pitch {5.4 5.4}
 set strap_width {0.12 0.288}
 set mesh_layers {M7 M8 M9}
 # M9 straps of each rail repeat every 12 um, so that every 16 um bump pad
-# lands on at least one of its rail's straps
-set mesh_pitch {10.8 20.0 12.0}
-set mesh_width {0.544 1.6 1.6}
+# lands on at least one of its rail's straps. M8 carries the current across
+# to the ingress column, whose nearest VSS bumps are 30 to 40 um east of it.
+# At a 20 um pitch and 1.6 um wide the column's VSS drop was 2.65% (run F8
+# trial on the run-F7 layout); at 10 um and 2.0 um, the widest M8 allows, it
+# was 1.51%.
+set mesh_pitch {10.8 10.0 12.0}
+set mesh_width {0.544 2.0 1.6}
 
 # Placement
 set place_density 0.55
@@ -51,12 +55,12 @@ set clock_cluster_diameter 20
 # trial on the run-F4 placement).
 set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 60}
 
-# At global route the top's own tree reads about 63 ps later than the
-# placement estimate of the tree stage, and the partitions' spine legs about
-# 35 ps earlier, which left the ingress registers 100 ps behind the
-# partitions' port registers (run F7). The root of the top's tree is padded
-# against the partitions' arrival less this offset (ps).
-set spine_route_offset 95
+# The root of the top's tree is padded against the partitions' arrival less
+# this offset (ps). Global route read the top's long trunks slow and asked for
+# 95 ps, but once routed the top's tree ran 25 ps faster than the tree stage's
+# estimate and the partitions' legs 8 to 58 ps faster, so the top's registers
+# came out 22 to 87 ps ahead of the partitions' (run F7).
+set spine_route_offset 15
 
 # Clock gates over this many registers are split before the tree, which
 # otherwise built four levels under each ingress slice gate and clocked the
@@ -87,6 +91,9 @@ set min_clock_layer M4
 
 # Global route keeps a quarter of each layer's tracks free for detailed route
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The ECO stage routes the whole top again from its guides. Routed around the
+# old wires, its violations went 2,874, 353, 8,491 in three passes (run F7).
+set eco_reroute_all 1
 # The router gives up after this many passes, and what is left stays in its
 # report for sign-off to count
 set route_iterations 32
