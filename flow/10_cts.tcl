@@ -144,11 +144,37 @@ if {[llength $partition_clock_pins]} {
   source $flow_dir/spine.tcl
 }
 
+# Leaf buffers at their sinks
+# The tree builder places a small gated tree's buffers on its H-tree branch
+# points, which left a leaf of lane 3's hold registers 15 um east of all of
+# them and its far flops at 125 ps of clock slew at TT (run F7). Each leaf
+# buffer moves to the centre of its flops.
+if {[info exists clock_leaf_reach]} {
+  set centred 0
+  foreach net [leaf_nets $block] {
+    set driver [net_driver $net]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![register_pin $iterm]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    incr centred
+  }
+  puts "Leaf buffers centred on their flops: $centred"
+}
+
 # Far sinks
 # A leaf's sinks beyond clock_leaf_reach from its buffer get a buffer of
-# the same size halfway to them, one for each 20 um bin. The tree builder
-# left the seven free-running control flops of the bank on one leaf 76 um
-# long, whose far flop saw 204 ps of clock slew at TT (run F5).
+# the same size at their centre, one for each 20 um bin, driven like the
+# leaf from the leaf's input so that they keep the leaf's arrival. The tree
+# builder left the seven free-running control flops of the bank on one leaf
+# 76 um long, whose far flop saw 204 ps of clock slew at TT (run F5). A
+# buffer halfway along the leaf, behind it, clocked the readout's far port
+# registers 84 ps after the mean (run F6).
 if {[info exists clock_leaf_reach]} {
   set reach [expr {$clock_leaf_reach * $dbu}]
   set far_buffers 0
@@ -162,6 +188,7 @@ if {[info exists clock_leaf_reach]} {
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
       dict lappend bins [expr {$x / (20 * $dbu)}],[expr {$y / (20 * $dbu)}] $iterm
     }
+    set parent [[$driver findITerm A] getNet]
     dict for {bin iterms} $bins {
       set xs {}
       set ys {}
@@ -170,15 +197,55 @@ if {[info exists clock_leaf_reach]} {
         lappend xs $x
         lappend ys $y
       }
-      set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
-      set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
-      buffer_loads $net $iterms [[$driver getMaster] getName] $x $y clkfar
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      buffer_loads $parent $iterms [[$driver getMaster] getName] $x $y clkfar
       incr far_buffers
       puts [format "Far sinks of %s: %d behind a buffer at (%.1f, %.1f)" [$net getName] [llength $iterms] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
   puts "Far-sink buffers: $far_buffers"
+}
+
+# Clock cells clear of the macros
+# The rows that end at a macro's halo are fed from one side, and the SRAM
+# and leaf clock buffers at those ends made the bank's worst IR drop (0.50%
+# and 0.58% at clkmacro_12 and clkmacro_14, run F7). With the SRAM buffers
+# 3 um further off it fell to 0.34% and 0.45% (trial on the run-F7 layout).
+# Clock cells beside a macro keep clock_macro_clearance (um) from its halo.
+if {[info exists clock_macro_clearance]} {
+  set clearance [expr {round($clock_macro_clearance * $dbu)}]
+  lassign $macro_halo halo_x halo_y
+  set halo_x [expr {round($halo_x * $dbu)}]
+  set halo_y [expr {round($halo_y * $dbu)}]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    set box [$driver getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    foreach macro $macro_boxes {
+      lassign $macro x0 y0 x1 y1
+      if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      if {[$box xMax] > $x0 - $clearance && [$box xMin] < ($x0 + $x1) / 2} {
+        $driver setLocation [expr {$x0 - $clearance - $width}] [$box yMin]
+        incr cleared
+      } elseif {[$box xMin] < $x1 + $clearance && [$box xMax] > ($x0 + $x1) / 2} {
+        $driver setLocation [expr {$x1 + $clearance}] [$box yMin]
+        incr cleared
+      }
+    }
+  }
+  puts "Clock cells moved clear of the macros: $cleared"
 }
 
 # Port budgets now count from the tree's mean arrival

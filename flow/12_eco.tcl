@@ -54,7 +54,10 @@ global_route -start_incremental
 
 # Slew and capacitance on the routed wires. The top of run F3 ended with 36
 # slew and 8 capacitance misses, on nets that global route had underestimated.
-repair_design
+# The same share is kept in hand as at global route, because the wires are
+# routed again afterwards: the bank's ECO of run F7 found 62 slew misses and
+# sign-off counted 122 pins over after its reroute.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Setup first, with SLVT allowed and the loop stages held to their targets
 add_group_margins

@@ -45,6 +45,8 @@ set clock_cluster_size 12
 set clock_cluster_diameter 15
 # A leaf's sinks beyond this reach (um) get a buffer halfway to them
 set clock_leaf_reach 25
+# Clock cells beside a macro stay this far (um) from its halo
+set clock_macro_clearance 3.0
 
 # Routing
 set min_routing_layer M2
