@@ -259,7 +259,11 @@ Clock trees
 -----------
 
 Each partition builds its own tree, with its SRAMs taken off the tree builder's macro tree and hung on the
-nearest leaf of the register tree. At the top, the builder's macro tree reached the partitions' clock pins only
+nearest leaf of the register tree. The builder places a small gated tree's buffers on the branch points of its
+H-tree, which can leave a leaf buffer well away from its flops, so each leaf buffer is moved to the centre of its
+flops, and flops more than 12 um from it get a buffer of their own, driven from the leaf's input. Clock cells
+keep 3 um from a macro's halo, because the rows that end there are fed from one side and the bank's worst IR
+drop was at the SRAM clock buffers on those row ends. At the top, the builder's macro tree reached the partitions' clock pins only
 after about 470 ps at SS, so the partitions are fed by a spine instead. It runs from the ``core_clk`` port up
 the ingress column, with one buffer level with each bank's clock pin, and along the control strip to the
 readout's pin. Each branch is padded with buffers until the partitions' port registers are clocked within

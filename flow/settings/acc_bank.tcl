@@ -51,8 +51,11 @@ set endpoint_groups {
 # (run F5).
 set clock_cluster_size 12
 set clock_cluster_diameter 15
-# A leaf's sinks beyond this reach (um) get a buffer halfway to them
-set clock_leaf_reach 25
+# A leaf's sinks beyond this reach (um) from its buffer get a buffer of
+# their own. At 25 um a leaf of the readout's gather registers stretched 42 um
+# down one column with its buffer in the middle and read 77 ps of slew at TT
+# after global route (run F8).
+set clock_leaf_reach 12
 # Clock cells beside a macro stay this far (um) from its halo
 set clock_macro_clearance 3.0
 
