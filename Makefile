@@ -42,6 +42,7 @@ $(foreach s,$(STAGES),$(eval EXTRA_kingman_acc_$(s) := $(TOP_VIEWS)))
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_7_place += $(B)/$(l)/sync_stages.txt))
 EXTRA_kingman_acc_10_cts += flow/spine.tcl flow/gate_split.tcl $(foreach p,$(PARTITIONS),$(B)/$(p)/port_clock_SS.txt)
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_12_eco += flow/extract.tcl))
+$(foreach p,$(PARTITIONS),$(eval EXTRA_$(p)_11_groute += flow/clock_balance.tcl flow/port_registers.tcl))
 
 # One timed run of a tool, its log kept beside the results
 define run_logged
@@ -111,7 +112,7 @@ $(foreach l,$(LEVELS),$(eval $(call abstract_rule,$(l))))
 # pads its branches with
 define port_clock_rule
 $(B)/$(1)/stamps/port_clock: $(B)/$(1)/13_final.odb $(B)/$(1)/final_SS.spef FORCE
-	@$(PYTHON) scripts/stamp.py $$@ flow/port_clock.tcl $(call level_inputs,$(1)) $(B)/$(1)/13_final.odb $(B)/$(1)/final_SS.spef
+	@$(PYTHON) scripts/stamp.py $$@ flow/port_clock.tcl flow/port_registers.tcl $(call level_inputs,$(1)) $(B)/$(1)/13_final.odb $(B)/$(1)/final_SS.spef
 
 $(B)/$(1)/port_clock_SS.txt: $(B)/$(1)/stamps/port_clock
 	$$(call run_logged,$(1),port_clock,$(call openroad_run,$(1)) flow/port_clock.tcl)

@@ -263,7 +263,10 @@ nearest leaf of the register tree. The builder places a small gated tree's buffe
 H-tree, which can leave a leaf buffer well away from its flops, so each leaf buffer is moved to the centre of its
 flops, and flops more than 12 um from it get a buffer of their own, driven from the leaf's input. Clock cells
 keep 3 um from a macro's halo, because the rows that end there are fed from one side and the bank's worst IR
-drop was at the SRAM clock buffers on those row ends. At the top, the builder's macro tree reached the partitions' clock pins only
+drop was at the SRAM clock buffers on those row ends. After global route, every clock gate whose port registers
+are clocked more than 20 ps before the latest gated tree's (or the ungated one's) gets buffers in front of its
+clock pin until they meet, because the tree builder balances each gated tree on its own estimate and the port
+registers of a partition must arrive within 62.5 ps of their mean. At the top, the builder's macro tree reached the partitions' clock pins only
 after about 470 ps at SS, so the partitions are fed by a spine instead. It runs from the ``core_clk`` port up
 the ingress column, with one buffer level with each bank's clock pin, and along the control strip to the
 readout's pin. Each branch is padded with buffers until the partitions' port registers are clocked within

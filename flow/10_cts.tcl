@@ -169,12 +169,13 @@ if {[info exists clock_leaf_reach]} {
 
 # Far sinks
 # A leaf's sinks beyond clock_leaf_reach from its buffer get a buffer of
-# the same size at their centre, one for each 20 um bin, driven like the
-# leaf from the leaf's input so that they keep the leaf's arrival. The tree
-# builder left the seven free-running control flops of the bank on one leaf
-# 76 um long, whose far flop saw 204 ps of clock slew at TT (run F5). A
-# buffer halfway along the leaf, behind it, clocked the readout's far port
-# registers 84 ps after the mean (run F6).
+# the same size at their centre, one for each 20 um bin, behind the leaf.
+# The tree builder left the seven free-running control flops of the bank on
+# one leaf 76 um long, whose far flop saw 204 ps of clock slew at TT (run F5).
+# Driven from the leaf's input instead, they loaded the readout's long
+# branch nets of its free-running registers, whose port registers then came
+# 136 ps after the gated trees' at global route, against 83 ps with the
+# buffers behind the leaf (run F8).
 if {[info exists clock_leaf_reach]} {
   set reach [expr {$clock_leaf_reach * $dbu}]
   set far_buffers 0
@@ -188,7 +189,6 @@ if {[info exists clock_leaf_reach]} {
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
       dict lappend bins [expr {$x / (20 * $dbu)}],[expr {$y / (20 * $dbu)}] $iterm
     }
-    set parent [[$driver findITerm A] getNet]
     dict for {bin iterms} $bins {
       set xs {}
       set ys {}
@@ -199,7 +199,7 @@ if {[info exists clock_leaf_reach]} {
       }
       set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
       set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-      buffer_loads $parent $iterms [[$driver getMaster] getName] $x $y clkfar
+      buffer_loads $net $iterms [[$driver getMaster] getName] $x $y clkfar
       incr far_buffers
       puts [format "Far sinks of %s: %d behind a buffer at (%.1f, %.1f)" [$net getName] [llength $iterms] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

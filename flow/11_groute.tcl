@@ -32,6 +32,15 @@ if {$overflow > 2000} {
   error "global route overflow $overflow is over 2000; see the congestion report"
 }
 
+# Clock gates balanced at the port registers. Each gated tree is balanced
+# on its own estimate, and after global route the readout's free-running
+# port registers came 83 ps after its gated ones, while the bank's ingress
+# lanes spread 115 ps from lane to lane once routed (runs F8 and F7). Limit
+# 62.5 ps from the mean.
+if {[info exists clock_balance_buffer]} {
+  source $flow_dir/clock_balance.tcl
+}
+
 # Port budgets again, from the clock arrivals over routed wires
 estimate_parasitics -global_routing
 read_constraints

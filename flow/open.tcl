@@ -195,11 +195,15 @@ proc repair_hold_leftovers {margin rounds} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $margin} break
-    # Endpoints are looked up in the database before the first edit, which
-    # frees the timer's paths
-    set iterms {}
+    # Endpoints are taken from the paths before anything else is asked of
+    # the timer, which frees them: reading a pin's setup slack in between
+    # crashed in sta::Path::vertex (bank, run F8)
+    set pins {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $margin] {
-      set pin [get_property $path_end endpoint]
+      lappend pins [get_property $path_end endpoint]
+    }
+    set iterms {}
+    foreach pin $pins {
       set name [get_full_name $pin]
       set setup [get_property $pin slack_max]
       if {$setup eq "" || $setup < 2 * $margin + 60} {

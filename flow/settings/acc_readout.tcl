@@ -50,6 +50,12 @@ set clock_cluster_diameter 15
 set clock_leaf_reach 12
 # Clock cells beside a macro stay this far (um) from its halo
 set clock_macro_clearance 3.0
+# After global route, clock gates whose port registers are early against the
+# latest tree's (of at least 16 of them) get a buffer in front, one a round
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 20
+set clock_balance_rounds 10
+set clock_balance_min_registers 16
 
 # Routing
 set min_routing_layer M2

@@ -1,0 +1,108 @@
+# Clock gates padded until their trees' port registers meet the latest tree's
+
+proc clock_gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# Late arrival at SS of each gate's port registers; the ungated ones under ""
+proc gate_arrivals {registers} {
+  set groups [dict create]
+  dict for {name pin} $registers {
+    set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
+    set key [expr {$gate eq "NULL" ? "" : [$gate getName]}]
+    dict lappend groups $key [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+source $flow_dir/port_registers.tcl
+set registers [port_register_clock_pins]
+estimate_parasitics -global_routing
+set groups [gate_arrivals $registers]
+
+# Target: the latest tree that holds a fair share of the port registers
+set target 0
+dict for {key arrivals} $groups {
+  if {[llength $arrivals] >= $clock_balance_min_registers} {
+    set target [expr {max($target, [mean $arrivals])}]
+  }
+}
+puts [format "Clock balance: target %.1f ps over %d port registers" $target [dict size $registers]]
+dict for {key arrivals} $groups {
+  puts [format "  %-50s %4d registers, %.1f to %.1f ps, mean %.1f" [expr {$key eq "" ? "(ungated)" : $key}] \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+}
+
+# Buffers in front of each early gate's clock pin: one in the first round,
+# which measures what a buffer adds to each gate, then as many as that step
+# says are missing, each round routed and timed again. The resizer places a
+# new buffer with the detailed placer, which must have run in the session (a
+# floating point exception in pointOffMacro otherwise).
+detailed_placement -max_displacement {80 80}
+set padded 0
+set steps [dict create]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set counts [dict create]
+  dict for {key arrivals} $groups {
+    set missing [expr {$target - [mean $arrivals]}]
+    if {$key eq "" || $missing <= $clock_balance_tolerance} continue
+    set count 1
+    if {[dict exists $steps $key] && [dict get $steps $key] > 1.0} {
+      set count [expr {max(1, round(($missing - $clock_balance_tolerance / 2.0) / [dict get $steps $key]))}]
+    }
+    dict set counts $key $count
+  }
+  if {![dict size $counts]} break
+  # Congestion allowed from the start, since the resizer routes each new net
+  # as it goes and the readout's overflow stopped it there (GRT-0232)
+  global_route -start_incremental -allow_congestion
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name count} $counts {
+    set gate [[ord::get_db_block] findInst $name]
+    lassign [$gate getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set i 0} {$i < $count} {incr i} {
+      # Through the resizer, which otherwise loses track of the parasitics
+      # (EST-0104 in the repair that follows)
+      set buffer [insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $name/CLK] \
+        -location $location -buffer_name clkpad]
+      [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+      incr padded
+    }
+  }
+  detailed_placement -max_displacement {80 80}
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set before $groups
+  set groups [gate_arrivals $registers]
+  dict for {name count} $counts {
+    if {![dict exists $steps $name]} {
+      dict set steps $name [expr {([mean [dict get $groups $name]] - [mean [dict get $before $name]]) / $count}]
+    }
+  }
+  puts "Clock balance round [expr {$round + 1}]: [dict size $counts] gates, [tcl::mathop::+ {*}[dict values $counts]] buffers"
+}
+puts "Clock balance: $padded buffers"
+dict for {key arrivals} $groups {
+  puts [format "  %-50s %4d registers, %.1f to %.1f ps, mean %.1f" [expr {$key eq "" ? "(ungated)" : $key}] \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+}
