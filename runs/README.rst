@@ -300,6 +300,26 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - 0 after six passes
      - 3,454
      - see note
+   * - F8
+     - ``kingman_acc``
+     - rebuilt from the floorplan on segmented partition supply pins and a denser M8 mesh, routed, ECO stage with the whole top routed again, final database, routed timing and sign-off run
+     - -23.7 routed
+     - -24.1
+     - +7.1 routed
+     - 0
+     - 0 after seven passes
+     - 3,397
+     - see note
+   * - F8
+     - ``acc_readout``
+     - tree and global route with centred leaf buffers, a 12 um leaf reach and padded clock gates
+     - +0.5 at global route
+     - 0
+     - -8.8 at global route
+     - 112
+     - not run
+     - not read
+     - not read
    * - F7
      - ``acc_bank`` (final design)
      - detailed placement in the frozen outline
@@ -329,7 +349,7 @@ Records: :doc:`p1_placement` (the first placement of every level), :doc:`cell_co
 :doc:`f1_first_pass` (the first run of every level through routing), :doc:`f2_second_pass` (the top's
 spine and floorplan, and the bounded route of the partitions), :doc:`f3_third_pass` (every level to GDS and its
 first full sign-off run), :doc:`f4_fourth_pass` (hold before detailed route, and the route's convergence), :doc:`f5_fifth_pass` (pins clear
-of the straps, and the first clean routes), :doc:`f6_sixth_pass` (the frozen outlines, and the repairs before route), :doc:`f7_seventh_pass` (the bank's ECO, the top routed on the frozen outline, and the final design in it) and :doc:`f0_final_trial` (the final design placed
+of the straps, and the first clean routes), :doc:`f6_sixth_pass` (the frozen outlines, and the repairs before route), :doc:`f7_seventh_pass` (the bank's ECO, the top routed on the frozen outline, and the final design in it), :doc:`f8_eighth_pass` (the top's IR drop, and the partitions' clock trees) and :doc:`f0_final_trial` (the final design placed
 in the base outline). F1's bank and readout WNS and TNS include the bank's 187 ps loop-stage
 reserve on its loop registers; the top's F1 figures rest on partition views of their clock-tree stage. F3's
 routed figures are ``flow/final_timing.tcl`` at SS (setup) and FF (hold) in functional mode, without the reserve,

@@ -29,15 +29,15 @@ acc_readout,setup_slack_ns,0.002145
 acc_readout,synth_cells,26337
 acc_readout,timed_endpoints,18032
 acc_readout,wire_length_um,425464
-kingman_acc,cell_area_um2,3454.3
-kingman_acc,core_area_um2,93579
-kingman_acc,die_area_um2,96245
+kingman_acc,cell_area_um2,3396.91
+kingman_acc,core_area_um2,93579.4
+kingman_acc,die_area_um2,96244.6
 kingman_acc,excepted_endpoints,3632
 kingman_acc,exceptions,10
-kingman_acc,hold_slack_ns,-0.028541
+kingman_acc,hold_slack_ns,0.007052
 kingman_acc,max_delays_ns,11.25
 kingman_acc,period_ns,1.25
-kingman_acc,setup_slack_ns,-0.056429
+kingman_acc,setup_slack_ns,-0.023715
 kingman_acc,synth_cells,16135
 kingman_acc,timed_endpoints,25794
-kingman_acc,wire_length_um,2.0759e+05
+kingman_acc,wire_length_um,2.0442e+05

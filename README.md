@@ -12,16 +12,16 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 ## Status
 
-The latest layout run is the seventh pass (run F7, [runs/f7_seventh_pass.rst](runs/f7_seventh_pass.rst)), from
-commit d5409db. It gives the bank its ECO stage on the routed database of run F6, routes the top for the
-first time on the frozen outline and on the partitions' routed views, places the final design in the frozen
-bank outline, and runs scan shift, flat timing and port clock skew on the routed levels. The readout was not
-rebuilt and is that of run F6. The top's ECO stage was stopped, so the top stands as routed. No level passes as a
-whole, so nothing is signed off. Figures marked F6 or earlier come from those runs
-([runs/f6_sixth_pass.rst](runs/f6_sixth_pass.rst), [runs/f5_fifth_pass.rst](runs/f5_fifth_pass.rst),
-[runs/f3_third_pass.rst](runs/f3_third_pass.rst)).
+The latest layout run is the eighth pass (run F8, [runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst)). It
+rebuilds the top from its floorplan with the flow of commit 0b605e2, on the routed views of the bank of run F7 and
+the readout of run F6, and takes new clock-tree rules of the partitions to global route (commit 3ace8ce), where
+they were judged; the partitions were not routed again. The top now passes its IR drop (0.82% and 1.48% against
+2.0%), clocks, macros, DRC and LVS, and misses setup by 23.7 ps on one port. No level passes as a whole, so
+nothing is signed off. Figures marked F7 or earlier come from those runs
+([runs/f7_seventh_pass.rst](runs/f7_seventh_pass.rst), [runs/f6_sixth_pass.rst](runs/f6_sixth_pass.rst),
+[runs/f5_fifth_pass.rst](runs/f5_fifth_pass.rst), [runs/f3_third_pass.rst](runs/f3_third_pass.rst)).
 
-![Top level, routed in run F7: ingress column on the west, four banks, readout on the east, control strip in the south](runs/kingman_acc_routed.png)
+![Top level, routed in run F8: ingress column on the west, four banks, readout on the east, control strip in the south](runs/kingman_acc_routed.png)
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -31,41 +31,43 @@ whole, so nothing is signed off. Figures marked F6 or earlier come from those ru
 | Coverage | 90% of lines and branches | bank 100% / 100% (200 lines, 54 branches), top 100% / 100% (961 lines, 340 branches; 6 points excluded with reasons), readout 100% / 100% (2 points excluded, F3) | `signoff run`, coverage, runs F3 and F6 |
 | Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20; readout 30 of 30, 17 of 20 (F4); top 28 of 30, 20 of 20 | `signoff run`, mutants, runs F4 and F6; survivors in tb/README.rst and signoff/pending |
 | Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +12.6 ps (F3) | runs F1, F3 |
-| Global-route overflow | none | bank 0 (F6), readout 111 (F6), top 0 (F7) | runs F6 and F7 |
-| Detailed route | no violation | bank 0 after its ECO, readout 0 (F6), top 0 | runs F6 and F7 |
-| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7, with its ECO); readout +2.1 / +10.4 ps (F6); top -56.4 / -28.5 ps on the partitions' views, without its ECO (F7) | `flow/final_timing.tcl`, runs F6 and F7 |
+| Global-route overflow | none | bank 0 (F6), readout 111 (F6), top 0 (F8) | runs F6 and F8 |
+| Detailed route | no violation | bank 0 after its ECO (F7), readout 0 (F6), top 0 after its ECO (F8) | runs F6 to F8 |
+| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7, with its ECO); readout +2.1 / +10.4 ps (F6); top -23.7 / +7.1 ps on the partitions' views, with its ECO (F8) | `flow/final_timing.tcl`, runs F6 to F8 |
 | Loop-stage slack, bank, routed | 187 ps each | 73.1, 182.7, 202.9 ps with the ECO (F6 without it: 122.1, 113.8, 169.6) | run F7 |
-| Clocks | port skew and clock-pin slew limits | bank port skew 100.1 ps and clock-pin slew at TT 125.1 ps (F7); readout 84.2 ps and 90.8 ps (F6); top port skew passes, clock-pin slew 64.0 ps on one pin (F7); limits 62.5 and 60 ps | `signoff run`, clocks, runs F6 and F7 |
+| Clocks | port skew and clock-pin slew limits | bank port skew 100.1 ps and clock-pin slew at TT 125.1 ps (F7); readout 84.2 ps and 90.8 ps (F6); top passes (F8); limits 62.5 and 60 ps | `signoff run`, clocks, runs F6 to F8 |
 | Utilization, bank / readout | 51% / 54% | 50.5% routed (F7) / 46.5% routed (F6) | `scripts/check_utilization.py`, runs F6 and F7 |
-| Flat timing, func setup / hold | not negative | setup -99.7 ps at SS (TNS -41,238 ps); hold -10.2, -10.4 and -28.2 ps at SS, TT and FF; shift hold -35.7 ps at FF | `scripts/flat_timing.tcl`, run F7 |
-| Port clock skew, flat | 30 ps within each group and between the groups at a boundary | banks 69.4 ps, readout 92.4 ps, top core_clk 50.5 ps, fabric_clk 6.7 ps; the top's mean 22 to 87 ps ahead of the partitions' | `scripts/port_clock_skew.tcl`, run F7 |
-| Channels between partitions | at most 12 um | 6.59 um widest | `scripts/check_channels.py`, routed top, run F7 |
-| SLVT share, bank / readout / top | at most 32% | 4.6% (F7) / 0.0% (F6) / 0.5% (F7) | `scripts/vt_share.py` on the final databases |
-| Scan chains | shift through every chain | bank 4 of 4 and readout 4 of 4 on their routed netlists, and all 24 chains through the top's ports with the partitions linked in | `scripts/scan_shift`, run F7 |
+| Flat timing, func setup / hold | not negative | setup -12.3 ps at SS (TNS -26.3 ps); hold +8.1, +5.6 and -13.5 ps at SS, TT and FF; shift hold -6.7 ps at FF | `scripts/flat_timing.tcl`, run F8 (top F8, bank F7, readout F6) |
+| Port clock skew, flat | 30 ps within each group and between the groups at a boundary | banks 69.4 ps, readout 92.4 ps (their F7 and F6 trees), top core_clk 25.1 ps, fabric_clk 5.4 ps at SS; the top within 4.8 to 23.9 ps of each partition, bank 2 32.6 ps from the readout | `scripts/port_clock_skew.tcl`, run F8 |
+| Channels between partitions | at most 12 um | 6.59 um widest | `scripts/check_channels.py`, routed top, run F8 |
+| SLVT share, bank / readout / top | at most 32% | 4.6% (F7) / 0.0% (F6) / 0.6% (F8) | `scripts/vt_share.py` on the final databases |
+| Scan chains | shift through every chain | bank 4 of 4 and readout 4 of 4 on their routed netlists, and all 24 chains through the top's ports with the partitions linked in | `scripts/scan_shift`, run F8 (top F8, bank F7, readout F6) |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Final design, bank | in the base outline and pins, 55% | 49.3% placed in the frozen outline (base 46.3%; the base gained 4.1 points to its route), loop stages 204.6 / 213.7 / 219.4 ps placed, outline and pins unchanged | run F7 |
-| Power on the workload | no target (1.2 mW a macro for IR) | readout 13.0 mW, bank 66.4 mW; top 289 mW in all with the partitions counted from their own runs, 10.4 mW of it in the top's own cells (F7) | `signoff run`, power, runs F6 and F7 |
-| IR drop | 0.5% a partition, 2.0% at the top | readout 0.37% VDD / 0.26% VSS; bank 0.50% VDD / 0.58% VSS; top 8.55% VDD / 11.38% VSS once the partitions' own power is counted (F7; 1.27% / 1.61% in F5, without it) | `signoff run`, ir, runs F6 and F7 |
-| DRC / LVS | no class beyond a stock block's / clean | bank and readout pass both (F7); top LVS passes, its DRC did not finish in the session (F7) | `signoff run`, run F7 |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PARTIAL, 17 checks passed, open on IR drop, slack (one hold path, -7.1 ps), clocks and electrical; readout SIGNOFF PARTIAL, 19 passed, open on clocks and electrical; top SIGNOFF FAIL, 12 passed, failing macros (its database holds the bank's F6 abstract) and clocks (one pin), with slack and electrical open, and in a second run power and LVS pass, IR drop fails and DRC did not finish; all without design, bench, coverage, mutants, gatesim and rtl | `signoff run`, run F7 |
+| Power on the workload | no target (1.2 mW a macro for IR) | readout 13.0 mW, bank 66.4 mW; top 288.8 mW in all with the partitions counted from their own runs, 10.2 mW of it in the top's own cells (F8) | `signoff run`, power, runs F6 to F8 |
+| IR drop | 0.5% a partition, 2.0% at the top | readout 0.37% VDD / 0.26% VSS; bank 0.50% VDD / 0.58% VSS (F7); top 0.82% VDD / 1.48% VSS with the partitions' own power (F8; 8.55% / 11.38% in F7) | `signoff run`, ir, runs F6 to F8 |
+| DRC / LVS | no class beyond a stock block's / clean | bank and readout pass both (F7); top passes both (F8, the deck on 198 of 990 windows) | `signoff run`, runs F7 and F8 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF PARTIAL, 17 checks passed, open on IR drop, slack (one hold path, -7.1 ps), clocks and electrical (F7); readout SIGNOFF PARTIAL, 19 passed, open on clocks and electrical (F7, its F6 database); top SIGNOFF FAIL, 15 passed, where macros, IR drop, DRC and clocks failed only on their pending rows of run F7, which nothing failed under any more (the rows are now removed), and slack, electrical and levels are open (F8); all without design, bench, coverage, mutants, gatesim and rtl | `signoff run`, runs F7 and F8 |
 
 Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
 the RTL of every level at full size, now frozen; the testbench, its coverage and the mutant bars at every level;
 the final design's RTL and testbench patches in `eco/`, and its placement inside the frozen bank outline and pins;
 every stage of the flow from netlist to GDS; a clean detailed route of every level on the frozen outlines; DRC and
-LVS of both partitions and LVS of the top; the readout's routed timing in both modes; scan shift through every chain of every
-level on the routed netlists; the partitions' utilization and the channels at the top.
+LVS of every level; the top's IR drop, clocks, macros and hold, and its port clock skew flat; the readout's routed
+timing in both modes; scan shift through every chain of every level on the routed netlists; the partitions'
+utilization and the channels at the top.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): the bank's IR drop (0.58% against
-0.5%), one hold path (-7.1 ps at FF), slew on 122 pins and loop stage 1 (73.1 ps against 187), which lost a
-delay cell's 125 ps to the ECO's hold repair; the clocks of both partitions (port-register skew and clock-pin
-slew); the readout's one slew pin; the top, whose database holds the bank's abstract from before the bank's
-ECO, whose ECO stage did not converge in the time it had (setup -56.4 ps, hold -28.5 ps, slew on 20 pins), and
-whose spine put its own registers 22 to 87 ps ahead of the partitions' once routed, and whose IR drop reads
-8.55% and 11.38% against 2.0% now that the partitions' own power is counted; flat timing and port clock
-skew, which fail on the same causes; the ECO stage's route, which took 110 minutes at the bank once it had to
-route everything again; the cell count, 56% over the estimate; the readout's utilization (46.5% against 54%,
-widened so that it routes).
+0.5%, at clock buffers on the row ends beside the macros), one hold path (-7.1 ps at FF), slew on 122 pins and
+loop stage 1 (73.1 ps against 187), which lost a delay cell's 125 ps to the ECO's hold repair; the clocks of both
+partitions (port-register skew and clock-pin slew), for which the tree and global-route stages now have new rules
+that have been taken only to global route; the readout's one slew pin; the top's setup on `fab_ready` (-23.7 ps),
+whose window between the top's reference and the readout's port registers is narrow, slew on `scan_mode`'s net
+across the die and the ports wired straight to partition pins without a buffer of the top's own; flat timing (setup
+-12.3 ps, hold -13.5 ps); the partitions' port clock skew, flat; the cell count, 56% over the estimate; the
+readout's utilization (46.5% against 54%, widened so that it routes). The IR check counts each SRAM at its
+Liberty's power (4.3 to 4.4 mW on the workload) plus the 1.2 mW that the limits add, where the specification
+takes 1.2 mW a macro.
 
 ## RTL freeze
 
@@ -120,7 +122,10 @@ the bank at 10 threads and 123 for the readout at 5. In run F7 the bank's ECO st
 (its route of the whole bank 110), the top took 4 minutes for its tree, 24 for global route and 64 for detailed
 route at 6 and 7 threads, and `signoff run` without the function checks took 16 minutes on the bank (`-j 7`), 55
 on the readout (`-j 2`, beside other runs) and on the top 19 minutes (`-j 6`) for all but power, IR drop, DRC and LVS, then 35 minutes for power, IR
-drop and LVS at `-j 8`, whose DRC was stopped unfinished after 149 of 198 deck windows when the session closed.
+drop and LVS at `-j 8`, whose DRC was stopped unfinished after 149 of 198 deck windows when the session closed. In
+run F8 the top took 6 minutes for its tree, 21 for global route, 71 for detailed route and 75 for its ECO stage
+(which routes the whole top again) at 8 threads, and its `signoff run` without the function checks 77 minutes at
+`-j 8`, most of it DRC (198 deck windows) after LVS (38 minutes).
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
