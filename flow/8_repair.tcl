@@ -55,8 +55,20 @@ foreach bterm [$block getBTerms] {
     -buffer_name input_$label -net_name ${label}_buffered
 }
 
-# Slew, capacitance, fanout and long wires
-repair_design
+# Slew, capacitance, fanout and long wires. Pins that the constraints hold
+# constant are timed as signals here, or repair leaves their nets alone.
+if {[info exists repair_constant_pins]} {
+  unset_case_analysis [get_ports $repair_constant_pins]
+}
+if {[info exists max_wire_length]} {
+  repair_design -max_wire_length $max_wire_length
+} else {
+  repair_design
+}
+if {[info exists repair_constant_pins]} {
+  read_constraints
+  add_group_margins
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -266,9 +266,11 @@ which 278.6 mW is the partitions' and 10.2 mW the top's own cells. The bank's ab
 matches its layout (``lef/acc_bank``). Open are slack (``fab_ready``, above), electrical and levels:
 
 * Slew over 0.32 ns on 14 pins at SS, worst 0.81 ns, all on the net ``scan_mode_buffered``, which one BUFx2
-  beside the ``scan_mode`` pin drives across the die to the five partitions and the scan-out gates. Repair left it
-  alone; ``scan_mode`` is a case-analysis constant in both modes' constraints, which we take to be why (not
-  checked).
+  beside the ``scan_mode`` pin drives across the die to the five partitions and the scan-out gates. Both modes
+  hold ``scan_mode`` constant, and on the placed top ``repair_design`` left the net at 876 ps with the case
+  analysis in place and took it to 450 ps without it. The top's repair stage now times ``scan_mode`` and
+  ``scan_en`` as signals and keeps wires to 120 um, which on the placed top gave 93 ps on that net (214 buffers
+  on 105 nets, setup +48.8 ps after it); the top has not been rebuilt with it.
 * ``port_buffers``: 553 ports are wired straight to partition pins with no buffer of the top's own, as
   ``flow/8_repair.tcl`` intends, because the partitions buffer them on their own side and the top has no rows
   between the readout and its east edge. This item failed in F7 too and was not named in its pending row; it is now.

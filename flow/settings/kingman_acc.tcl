@@ -43,6 +43,12 @@ set place_density 0.55
 
 # Repair
 set setup_margin 0
+# One BUFx2 drove scan_mode across the die to all five partitions at 0.81 ns
+# of slew, because both modes hold it constant (run F8). Repaired as a signal
+# with wires of at most 120 um, the placed top's scan_mode net read 93 ps
+# (192 buffers on 95 long nets; at 60 um, 739 buffers).
+set repair_constant_pins {scan_mode scan_en}
+set max_wire_length 120
 set repair_passes 10
 
 # Clock tree: small leaf clusters keep the clock-pin slew at typical under
