@@ -311,6 +311,16 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - 3,397
      - see note
    * - F8
+     - ``acc_bank``
+     - tree and global route with centred leaf buffers, a 12 um leaf reach, clock cells clear of the macros and padded clock gates
+     - -72.4 at global route, against the loop stages' 187 ps
+     - -5,891
+     - -23.4 at global route
+     - 0
+     - not run
+     - not read
+     - not read
+   * - F8
      - ``acc_readout``
      - tree and global route with centred leaf buffers, a 12 um leaf reach and padded clock gates
      - +0.5 at global route

@@ -190,7 +190,15 @@ ECO stage must take. The probe on the saved database of this stage found 1,001 n
 (``EST-0026``), so its figures for that database are not used; the saved routes must be checked before detailed
 route. The bank's first try of the padding stopped in the hold-leftover step with a segmentation fault in
 ``sta::Path::vertex``: the step read a pin's setup slack between path ends, which frees them. It now reads
-every endpoint first. Its second try was still running when the run was recorded (below).
+every endpoint first. In its second try the padding took 54 buffers in three rounds (20, 31, 3) and brought every
+gate's port registers to 405 to 456 ps on average, except 11 free-running ones (317 to 514 ps), which no gate
+carries. Its repairs then ended at -72.4 ps of setup against the loop stages' 187 ps targets (TNS -5,891 ps) and
+-23.4 ps of hold (TNS -171 ps, with 46 delay cells from the leftover step); before repair, hold read -72.9 ps on
+scan inputs between padded and unpadded trees. The probe found missing routes here too.
+
+The saved databases of both global routes leave more pins outside their nets' route guides than before: 6,904 nets
+in the bank against 2,451 on its database of run F6, which routed clean, by a check of each pin's centre against
+the guide boxes. Whether detailed route takes this is not known yet.
 
 The partitions were not routed in this run, so none of the rules above has a routed or signed-off figure yet.
 
@@ -285,5 +293,5 @@ What was not run
 
 The partitions were not routed, their ECO stage and sign-off were not run again, and their verdicts stand as in
 F7. The final design was not run. ``make signoff`` was not run from a clean checkout. The function checks were
-not run on the top (CI runs design and bench on every landing). The bank's second global route with the padded
-clock gates was still running when this record was written, and its figures are not in it.
+not run on the top (CI runs design and bench on every landing). The clock-pin slew and port skew of the padded global
+routes were not read on a complete database.
