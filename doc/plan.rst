@@ -205,6 +205,9 @@ about 240 by 260 um at the estimated areas (0.15 um2 a cell, to be replaced by t
      - ``blk0_`` to ``blk3_`` pins west, each facing its bank; the two buffer macros in the north-east and
        south-east corners with their pins facing the middle; the line bits of each macro on M6 at its east edge,
        level with its data pins; the lanes at mid height
+   * - port strip
+     - between the readout and the east edge, 4.32 um wide
+     - the top's buffers of the ``fab_`` ports, each level with its readout pin
    * - control strip
      - south edge under the banks and readout, about 14 um high
      - the sequencer at the west end beside ``mxu_row_addr``, flags and ready; the register block, AHB bridge and
@@ -236,8 +239,9 @@ The outlines were fixed from the routed partitions of run F5 (``runs/f5_fifth_pa
 before and after routing add cells. At 51% that needs a core of 14,563 um2, so the bank core is 239.76 by
 62.10 um (230 rows), which the base fills to about 50% and the final design, some 500 um2 larger, to about 53%.
 The stack of four banks is then 276.48 um high. The readout keeps its 58.05 um width at the stack's height,
-and the top's core follows from the ingress column, the stack, the readout and the control strip
-(``flow/1_floorplan.tcl``).
+and the top's core follows from the ingress column, the stack, the readout, the port strip and the control
+strip (``flow/1_floorplan.tcl``). Every port of the top has a buffer of its own, so the ``fab_`` ports, which
+the readout drives and reads at its east edge, get theirs in the port strip.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -261,12 +265,14 @@ Clock trees
 Each partition builds its own tree, with its SRAMs taken off the tree builder's macro tree and hung on the
 nearest leaf of the register tree. The builder places a small gated tree's buffers on the branch points of its
 H-tree, which can leave a leaf buffer well away from its flops, so each leaf buffer is moved to the centre of its
-flops, and flops more than 12 um from it get a buffer of their own, driven from the leaf's input. Clock cells
+flops, and flops more than 12 um from it get a buffer of their own behind the leaf. Clock cells
 keep 3 um from a macro's halo, because the rows that end there are fed from one side and the bank's worst IR
 drop was at the SRAM clock buffers on those row ends. After global route, every clock gate whose port registers
 are clocked more than 20 ps before the latest gated tree's (or the ungated one's) gets buffers in front of its
 clock pin until they meet, because the tree builder balances each gated tree on its own estimate and the port
-registers of a partition must arrive within 62.5 ps of their mean. At the top, the builder's macro tree reached the partitions' clock pins only
+registers of a partition must arrive within 62.5 ps of their mean. Free-running port registers that are as
+early get buffers in front of their own clock pins, a leaf's together, since the bank's valid flops hang on the
+upper levels of its tree. At the top, the builder's macro tree reached the partitions' clock pins only
 after about 470 ps at SS, so the partitions are fed by a spine instead. It runs from the ``core_clk`` port up
 the ingress column, with one buffer level with each bank's clock pin, and along the control strip to the
 readout's pin. Each branch is padded with buffers until the partitions' port registers are clocked within

@@ -55,7 +55,7 @@ switch $level {
   }
   kingman_acc {
     # Banks stacked east of the ingress column, the readout east of the
-    # stack, the control strip under both
+    # stack, the port strip east of the readout, the control strip under all
     set db [ord::get_db]
     set bank [$db findMaster acc_bank]
     set readout [$db findMaster acc_readout]
@@ -64,7 +64,7 @@ switch $level {
     set readout_w [expr {[$readout getWidth] / 1000.0}]
     set readout_h [expr {[$readout getHeight] / 1000.0}]
     set stack_h [expr {$bank_count * $bank_h + ($bank_count - 1) * $stack_channel}]
-    set core_w [snap [expr {$ingress_width + $bank_w + $readout_gap + $readout_w}] $site_width]
+    set core_w [snap [expr {$ingress_width + $bank_w + $readout_gap + $readout_w + $port_strip_width}] $site_width]
     set core_h [snap [expr {$control_height + max($stack_h, $readout_h)}] $row_height]
   }
 }

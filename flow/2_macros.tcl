@@ -205,9 +205,9 @@ switch $level {
       place_fixed $inst [expr {$core_x0 + $ingress_width}] [expr {$stack_y0 + ($bank_count - 1 - $index) * ($bank_h + $stack_channel)}]
     }
 
-    # Readout flush with the east edge, beside the stack
+    # Readout beside the stack, west of the port strip
     set readout_w [expr {[[$readout getMaster] getWidth] / double($dbu)}]
-    place_fixed $readout [snap_down [expr {$core_x1 - $readout_w}] 0.054] $stack_y0
+    place_fixed $readout [snap_down [expr {$core_x1 - $port_strip_width - $readout_w}] 0.054] $stack_y0
 
     # The channels between the banks and beside the readout are plain wiring
     # channels. Top cells placed there were joined to the control strip across

@@ -8,34 +8,8 @@ estimate_parasitics -placement
 
 # A buffer at every port. buffer_ports leaves out inputs under case analysis
 # (scan_mode), which get one by hand.
-# At the top, a port wired straight to partition pins gets none: the
-# partition buffers it on its own side, and the top has no rows between the
-# readout and the die's edge for a second buffer.
-set block [ord::get_db_block]
-set direct_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-  set iterms [$net getITerms]
-  if {![llength $iterms]} continue
-  set to_partitions 1
-  foreach iterm $iterms {
-    if {[lsearch -exact $partition_views [[[$iterm getInst] getMaster] getName]] < 0} {
-      set to_partitions 0
-    }
-  }
-  if {$to_partitions} {
-    lappend direct_nets [$net getName]
-  }
-}
-if {[llength $direct_nets]} {
-  puts "Ports wired straight to partitions: [llength $direct_nets]"
-  set_dont_touch [get_nets $direct_nets]
-}
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-if {[llength $direct_nets]} {
-  unset_dont_touch [get_nets $direct_nets]
-}
+set block [ord::get_db_block]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -46,7 +20,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   if {[$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getName] in $direct_nets} continue
+  if {$net eq "NULL"} continue
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   if {![llength $loads]} continue

@@ -9,6 +9,10 @@ set core_margin {2.16 2.16}
 set ingress_width 13.5
 set control_height 14.04
 set readout_gap 6.48
+# Rows between the readout and the east edge hold the buffers of the fab_
+# ports, which were wired straight to the readout's pins (553 ports without a
+# buffer of the top's own, run F8)
+set port_strip_width 4.32
 set level_macros {}
 set partition_views {acc_bank acc_readout}
 
