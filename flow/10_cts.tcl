@@ -144,32 +144,70 @@ if {[llength $partition_clock_pins]} {
   source $flow_dir/spine.tcl
 }
 
-# Leaf buffers at their sinks
+# Nets that end the tree: from a buffer to flops or clock gates. Every load
+# of such a net counts as its sink, since the tree's own repair
+# (-repair_clock_nets) hangs far flops behind buffers of its own.
+proc gate_clock_pin {iterm} {
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+    && [string match ICG* [[[$iterm getInst] getMaster] getName]]}]
+}
+proc sink_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match *BUF* [[$driver getMaster] getName]]} continue
+    # The root buffer stays beside the clock pin
+    if {[llength [[[$driver findITerm A] getNet] getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[register_pin $iterm] || [gate_clock_pin $iterm]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc loads_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Buffers at their sinks
 # The tree builder places a small gated tree's buffers on its H-tree branch
 # points, which left a leaf of lane 3's hold registers 15 um east of all of
-# them and its far flops at 125 ps of clock slew at TT (run F7). Each leaf
-# buffer moves to the centre of its flops.
+# them and its far flops at 125 ps of clock slew at TT (run F7). Each buffer
+# that ends the tree moves to the centre of its loads. Centred on its flops
+# alone, the bank's free-running leaf left a far flop's repair buffer 160 um
+# away, and a delay buffer drove six lanes' clock gates 27 um either side at
+# 101 ps of slew (run F9), so gates and buffers count as loads too.
 if {[info exists clock_leaf_reach]} {
   set centred 0
-  foreach net [leaf_nets $block] {
-    set driver [net_driver $net]
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {![register_pin $iterm]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach net [sink_nets $block] {
+    [net_driver $net] setLocation {*}[loads_centre [net_loads $net]]
     incr centred
   }
-  puts "Leaf buffers centred on their flops: $centred"
+  puts "Tree-end buffers centred on their loads: $centred"
 }
 
 # Far sinks
-# A leaf's sinks beyond clock_leaf_reach from its buffer get a buffer of
-# the same size at their centre, one for each 20 um bin, behind the leaf.
+# Loads beyond clock_leaf_reach from their buffer get a buffer of the same
+# size at their centre, one for each 20 um bin, behind the first.
 # The tree builder left the seven free-running control flops of the bank on
 # one leaf 76 um long, whose far flop saw 204 ps of clock slew at TT (run F5).
 # Driven from the leaf's input instead, they loaded the readout's long
@@ -179,26 +217,17 @@ if {[info exists clock_leaf_reach]} {
 if {[info exists clock_leaf_reach]} {
   set reach [expr {$clock_leaf_reach * $dbu}]
   set far_buffers 0
-  foreach net [leaf_nets $block] {
+  foreach net [sink_nets $block] {
     set driver [net_driver $net]
     lassign [$driver getLocation] driver_x driver_y
     set bins [dict create]
-    foreach iterm [$net getITerms] {
-      if {![register_pin $iterm]} continue
+    foreach iterm [net_loads $net] {
       lassign [[$iterm getInst] getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
       dict lappend bins [expr {$x / (20 * $dbu)}],[expr {$y / (20 * $dbu)}] $iterm
     }
     dict for {bin iterms} $bins {
-      set xs {}
-      set ys {}
-      foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      lassign [loads_centre $iterms] x y
       buffer_loads $net $iterms [[$driver getMaster] getName] $x $y clkfar
       incr far_buffers
       puts [format "Far sinks of %s: %d behind a buffer at (%.1f, %.1f)" [$net getName] [llength $iterms] \
@@ -233,16 +262,23 @@ if {[info exists clock_macro_clearance]} {
     if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
     set box [$driver getBBox]
     set width [expr {[$box xMax] - [$box xMin]}]
+    # A cell goes to the side of the macro where its loads are. By the
+    # macro's middle, a leaf buffer of the bank stood 18 um from its gates
+    # on the far side of an SRAM (run F9).
+    set loads [net_loads $net]
+    if {![llength $loads]} continue
+    set load_x [lindex [loads_centre $loads] 0]
     foreach macro $macro_boxes {
       lassign $macro x0 y0 x1 y1
       if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
-      if {[$box xMax] > $x0 - $clearance && [$box xMin] < ($x0 + $x1) / 2} {
+      if {[$box xMax] <= $x0 - $clearance || [$box xMin] >= $x1 + $clearance} continue
+      if {$load_x < ($x0 + $x1) / 2} {
         $driver setLocation [expr {$x0 - $clearance - $width}] [$box yMin]
-        incr cleared
-      } elseif {[$box xMin] < $x1 + $clearance && [$box xMax] > ($x0 + $x1) / 2} {
+      } else {
         $driver setLocation [expr {$x1 + $clearance}] [$box yMin]
-        incr cleared
       }
+      set box [$driver getBBox]
+      incr cleared
     }
   }
   puts "Clock cells moved clear of the macros: $cleared"

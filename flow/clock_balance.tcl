@@ -69,10 +69,17 @@ dict for {key arrivals} $groups {
   dict lappend trees $key {*}$arrivals
 }
 set target 0
+set latest 0
 dict for {key arrivals} $trees {
   if {[llength $arrivals] >= $clock_balance_min_registers} {
     set target [expr {max($target, [mean $arrivals])}]
   }
+  set latest [expr {max($latest, [tcl::mathfunc::max {*}$arrivals])}]
+}
+# and close enough to the latest port register. The bank's far valid flop
+# came 85 ps after the mean once routed (run F9).
+if {[info exists clock_balance_spread]} {
+  set target [expr {max($target, $latest - $clock_balance_spread)}]
 }
 
 # Free-running registers already near the target stay as they are

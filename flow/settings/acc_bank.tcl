@@ -37,6 +37,10 @@ set place_density 0.60
 # (run F5), so repair keeps 25 ps in hand
 set setup_margin 25
 set repair_passes 10
+# Nets of 90 um along the macro row read 595 ps of slew once the ECO had
+# routed them again on other layers (run F9), so long wires are buffered at
+# placement
+set max_wire_length 60
 
 # Reports: the three loop stages, by the registers that end them, need 15%
 # of the period of setup slack
@@ -58,12 +62,14 @@ set clock_cluster_diameter 15
 set clock_leaf_reach 12
 # Clock cells beside a macro stay this far (um) from its halo
 set clock_macro_clearance 3.0
-# After global route, clock gates whose port registers are early against the
-# latest tree's (of at least 16 of them) get a buffer in front, one a round
+# After global route, clock gates and free-running port registers that are
+# early against the latest tree's (of at least 16 of them), or more than the
+# spread before the latest port register, get buffers in front
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 20
 set clock_balance_rounds 10
 set clock_balance_min_registers 16
+set clock_balance_spread 40
 
 # Routing
 set min_routing_layer M2
