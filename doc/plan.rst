@@ -256,8 +256,8 @@ the readout drives and reads at its east edge, get theirs in the port strip.
      - 58.05 x 274.32
      - 60.21 x 276.48
    * - ``kingman_acc``
-     - 322.11 x 290.52
-     - 326.43 x 294.84
+     - 326.43 x 290.52
+     - 330.75 x 294.84
 
 Clock trees
 -----------

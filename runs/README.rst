@@ -330,6 +330,36 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - not read
      - not read
+   * - F9
+     - ``acc_bank``
+     - detailed route of the F8 global route, ECO stage with the whole bank routed again, final database, routed timing and sign-off run
+     - -50.1 routed
+     - -52.0
+     - -13.1 routed
+     - 0 (F8)
+     - 0 after five passes
+     - 5,179
+     - 50.4% routed
+   * - F9
+     - ``acc_readout``
+     - detailed route of the F8 global route, ECO stage routed again after DRT-1231, final database, routed timing and sign-off run
+     - -39.0 routed
+     - -246.4
+     - +7.8 routed
+     - 112 (F8)
+     - 690 after 32 passes
+     - 4,305
+     - 47.1% routed
+   * - F9
+     - ``acc_bank`` (trial)
+     - tree stage with loads-centred buffers and far loads of any kind split off, then global route with padding, stopped before repair
+     - not read
+     - not read
+     - not read
+     - 18
+     - not run
+     - not read
+     - not read
    * - F7
      - ``acc_bank`` (final design)
      - detailed placement in the frozen outline

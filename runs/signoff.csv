@@ -3,32 +3,32 @@ acc_bank,bench_accum_per_cycle,64
 acc_bank,bench_cycles,5830
 acc_bank,bench_workload_accum_per_cycle,57.96
 acc_bank,bench_workload_bound_accum_per_cycle,56.723
-acc_bank,cell_area_um2,5190.1
+acc_bank,cell_area_um2,5179
 acc_bank,core_area_um2,14889
 acc_bank,die_area_um2,15546
 acc_bank,excepted_endpoints,0
 acc_bank,exceptions,4
-acc_bank,hold_slack_ns,-0.007128
+acc_bank,hold_slack_ns,-0.013139
 acc_bank,period_ns,1.25
-acc_bank,setup_slack_ns,0.068912
+acc_bank,setup_slack_ns,-0.050113
 acc_bank,synth_cells,33584
 acc_bank,timed_endpoints,21158
-acc_bank,wire_length_um,4.3422e+05
+acc_bank,wire_length_um,4.3407e+05
 acc_readout,bench_accum_per_cycle,64
 acc_readout,bench_cycles,5830
 acc_readout,bench_workload_accum_per_cycle,57.96
 acc_readout,bench_workload_bound_accum_per_cycle,56.723
-acc_readout,cell_area_um2,4209.3
-acc_readout,core_area_um2,15924.3
-acc_readout,die_area_um2,16646.9
+acc_readout,cell_area_um2,4304.9
+acc_readout,core_area_um2,15924
+acc_readout,die_area_um2,16647
 acc_readout,excepted_endpoints,0
 acc_readout,exceptions,4
-acc_readout,hold_slack_ns,0.010403
+acc_readout,hold_slack_ns,0.007784
 acc_readout,period_ns,1.25
-acc_readout,setup_slack_ns,0.002145
+acc_readout,setup_slack_ns,-0.038951
 acc_readout,synth_cells,26337
 acc_readout,timed_endpoints,18032
-acc_readout,wire_length_um,425464
+acc_readout,wire_length_um,4.354e+05
 kingman_acc,cell_area_um2,3396.91
 kingman_acc,core_area_um2,93579.4
 kingman_acc,die_area_um2,96244.6

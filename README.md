@@ -12,12 +12,15 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 ## Status
 
-The latest layout run is the eighth pass (run F8, [runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst)). It
-rebuilds the top from its floorplan with the flow of commit 0b605e2, on the routed views of the bank of run F7 and
-the readout of run F6, and takes new clock-tree rules of the partitions to global route (commit 3ace8ce), where
-they were judged; the partitions were not routed again. The top now passes its IR drop (0.82% and 1.48% against
-2.0%), clocks, macros, DRC and LVS, and misses setup by 23.7 ps on one port. No level passes as a whole, so
-nothing is signed off. Figures marked F7 or earlier come from those runs
+The latest layout run is the ninth pass (run F9, [runs/f9_ninth_pass.rst](runs/f9_ninth_pass.rst)). It routes
+both partitions with the clock-tree rules of run F8 (flow of commit a674c49) and signs them off; the top was not
+run again, so its figures are those of run F8 ([runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst)), built with
+the flow of commit 0b605e2 on the routed views of the bank of run F7 and the readout of run F6. In run F9 the
+bank's IR drop passes (0.31% and 0.30% against 0.5%), both partitions' clock-pin slew comes close to its limit
+(bank 74.6 ps on 2 pins, readout passes) and the readout's slew and IR pass, but the padding of the partitions'
+clock gates at global route made the bank's port-register skew and the setup of both partitions worse than in
+runs F7 and F6, and the readout's ECO route left 690 router violations. No level passes as a whole, so nothing is
+signed off. Figures marked F7 or earlier come from those runs
 ([runs/f7_seventh_pass.rst](runs/f7_seventh_pass.rst), [runs/f6_sixth_pass.rst](runs/f6_sixth_pass.rst),
 [runs/f5_fifth_pass.rst](runs/f5_fifth_pass.rst), [runs/f3_third_pass.rst](runs/f3_third_pass.rst)).
 
@@ -32,10 +35,10 @@ nothing is signed off. Figures marked F7 or earlier come from those runs
 | Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20; readout 30 of 30, 17 of 20 (F4); top 28 of 30, 20 of 20 | `signoff run`, mutants, runs F4 and F6; survivors in tb/README.rst and signoff/pending |
 | Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +12.6 ps (F3) | runs F1, F3 |
 | Global-route overflow | none | bank 0 (F6), readout 111 (F6), top 0 (F8) | runs F6 and F8 |
-| Detailed route | no violation | bank 0 after its ECO (F7), readout 0 (F6), top 0 after its ECO (F8) | runs F6 to F8 |
-| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7, with its ECO); readout +2.1 / +10.4 ps (F6); top -23.7 / +7.1 ps on the partitions' views, with its ECO (F8) | `flow/final_timing.tcl`, runs F6 to F8 |
-| Loop-stage slack, bank, routed | 187 ps each | 73.1, 182.7, 202.9 ps with the ECO (F6 without it: 122.1, 113.8, 169.6) | run F7 |
-| Clocks | port skew and clock-pin slew limits | bank port skew 100.1 ps and clock-pin slew at TT 125.1 ps (F7); readout 84.2 ps and 90.8 ps (F6); top passes (F8); limits 62.5 and 60 ps | `signoff run`, clocks, runs F6 to F8 |
+| Detailed route | no violation | bank 0 after its ECO (F7, F9); readout 0 on its first route (F6, F9), 690 left by the ECO's second route (F9); top 0 after its ECO (F8) | runs F6 to F9 |
+| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7) and -50.1 / -13.1 ps (F9), with the ECO; readout +2.1 / +10.4 ps (F6) and -39.0 / +7.8 ps (F9); top -23.7 / +7.1 ps on the partitions' views of F7 and F6, with its ECO (F8) | `flow/final_timing.tcl`, runs F6 to F9 |
+| Loop-stage slack, bank, routed | 187 ps each | 73.1, 182.7, 202.9 ps with the ECO (F7); 20.0, 145.6, 198.0 ps (F9) | runs F7 and F9 |
+| Clocks | port skew and clock-pin slew limits | bank port skew 123.6 ps and clock-pin slew at TT 74.6 ps (F9; 100.1 and 125.1 ps in F7); readout 91.7 ps and 36.2 ps (F9; 84.2 and 90.8 ps in F6); top passes (F8); limits 62.5 and 60 ps | `signoff run`, clocks, runs F8 and F9 |
 | Utilization, bank / readout | 51% / 54% | 50.5% routed (F7) / 46.5% routed (F6) | `scripts/check_utilization.py`, runs F6 and F7 |
 | Flat timing, func setup / hold | not negative | setup -12.3 ps at SS (TNS -26.3 ps); hold +8.1, +5.6 and -13.5 ps at SS, TT and FF; shift hold -6.7 ps at FF | `scripts/flat_timing.tcl`, run F8 (top F8, bank F7, readout F6) |
 | Port clock skew, flat | 30 ps within each group and between the groups at a boundary | banks 69.4 ps, readout 92.4 ps (their F7 and F6 trees), top core_clk 25.1 ps, fabric_clk 5.4 ps at SS; the top within 4.8 to 23.9 ps of each partition, bank 2 32.6 ps from the readout | `scripts/port_clock_skew.tcl`, run F8 |
@@ -44,30 +47,31 @@ nothing is signed off. Figures marked F7 or earlier come from those runs
 | Scan chains | shift through every chain | bank 4 of 4 and readout 4 of 4 on their routed netlists, and all 24 chains through the top's ports with the partitions linked in | `scripts/scan_shift`, run F8 (top F8, bank F7, readout F6) |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Final design, bank | in the base outline and pins, 55% | 49.3% placed in the frozen outline (base 46.3%; the base gained 4.1 points to its route), loop stages 204.6 / 213.7 / 219.4 ps placed, outline and pins unchanged | run F7 |
-| Power on the workload | no target (1.2 mW a macro for IR) | readout 13.0 mW, bank 66.4 mW; top 288.8 mW in all with the partitions counted from their own runs, 10.2 mW of it in the top's own cells (F8) | `signoff run`, power, runs F6 to F8 |
-| IR drop | 0.5% a partition, 2.0% at the top | readout 0.37% VDD / 0.26% VSS; bank 0.50% VDD / 0.58% VSS (F7); top 0.82% VDD / 1.48% VSS with the partitions' own power (F8; 8.55% / 11.38% in F7) | `signoff run`, ir, runs F6 to F8 |
-| DRC / LVS | no class beyond a stock block's / clean | bank and readout pass both (F7); top passes both (F8, the deck on 198 of 990 windows) | `signoff run`, runs F7 and F8 |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF PARTIAL, 17 checks passed, open on IR drop, slack (one hold path, -7.1 ps), clocks and electrical (F7); readout SIGNOFF PARTIAL, 19 passed, open on clocks and electrical (F7, its F6 database); top SIGNOFF FAIL, 15 passed, where macros, IR drop, DRC and clocks failed only on their pending rows of run F7, which nothing failed under any more (the rows are now removed), and slack, electrical and levels are open (F8); all without design, bench, coverage, mutants, gatesim and rtl | `signoff run`, runs F7 and F8 |
+| Power on the workload | no target (1.2 mW a macro for IR) | readout 13.2 mW, bank 66.6 mW (F9); top 288.8 mW in all with the partitions counted from their own runs, 10.2 mW of it in the top's own cells (F8) | `signoff run`, power, runs F8 and F9 |
+| IR drop | 0.5% a partition, 2.0% at the top | readout 0.37% VDD / 0.31% VSS; bank 0.31% VDD / 0.30% VSS (F9; 0.50% / 0.58% in F7); top 0.82% VDD / 1.48% VSS with the partitions' own power (F8) | `signoff run`, ir, runs F8 and F9 |
+| DRC / LVS | no class beyond a stock block's / clean | bank and readout pass both (F9, the deck on 36 and 40 sampled windows); top passes both (F8, the deck on 198 of 990 windows) | `signoff run`, runs F8 and F9 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF FAIL, 17 checks passed, failed only on the IR drop's pending row of run F7 (now removed), open on slack, clocks and electrical (F9); readout SIGNOFF FAIL, 18 passed, failed on setup (-39.0 ps) and the electrical check's stale pending row (now removed), open on clocks (F9); top SIGNOFF FAIL, 15 passed, open on slack, electrical and levels (F8); all without design, bench, coverage, mutants, gatesim and rtl | `signoff run`, runs F8 and F9 |
 
 Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
 the RTL of every level at full size, now frozen; the testbench, its coverage and the mutant bars at every level;
 the final design's RTL and testbench patches in `eco/`, and its placement inside the frozen bank outline and pins;
-every stage of the flow from netlist to GDS; a clean detailed route of every level on the frozen outlines; DRC and
-LVS of every level; the top's IR drop, clocks, macros and hold, and its port clock skew flat; the readout's routed
-timing in both modes; scan shift through every chain of every level on the routed netlists; the partitions'
-utilization and the channels at the top.
+every stage of the flow from netlist to GDS; DRC and LVS of every level; the IR drop of every level; the top's
+clocks, macros and hold, and its port clock skew flat; the readout's clock-pin slew and electrical limits (F9);
+scan shift through every chain of every level on the routed netlists; the partitions' utilization and the
+channels at the top.
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending): the bank's IR drop (0.58% against
-0.5%, at clock buffers on the row ends beside the macros), one hold path (-7.1 ps at FF), slew on 122 pins and
-loop stage 1 (73.1 ps against 187), which lost a delay cell's 125 ps to the ECO's hold repair; the clocks of both
-partitions (port-register skew and clock-pin slew), for which the tree and global-route stages now have new rules
-that have been taken only to global route; the readout's one slew pin; the top's setup on `fab_ready` (-23.7 ps),
-whose window between the top's reference and the readout's port registers is narrow, slew on `scan_mode`'s net
-across the die and the ports wired straight to partition pins without a buffer of the top's own; flat timing (setup
--12.3 ps, hold -13.5 ps); the partitions' port clock skew, flat; the cell count, 56% over the estimate; the
-readout's utilization (46.5% against 54%, widened so that it routes). The IR check counts each SRAM at its
-Liberty's power (4.3 to 4.4 mW on the workload) plus the 1.2 mW that the limits add, where the specification
-takes 1.2 mW a macro.
+Open, each with its figure and cause in [signoff/pending](signoff/pending): the partitions' clocks, whose trees
+were padded at global route by estimates that routing did not keep (bank port-register skew 123.6 ps, readout
+91.7 ps), and the partitions' setup that this cost (bank -50.1 ps on an output, readout -39.0 ps), the bank's hold
+(-13.1 ps at FF) and slew on 60 pins on long nets that the ECO's second route put on other layers; the tree rules
+that answer these, which have run only through the tree stage and, for the bank, a stopped global route; the
+readout's ECO route, which left 690 router violations at its west edge (its first route was clean); the top's
+setup on `fab_ready` (-23.7 ps), slew on `scan_mode`'s net across the die and the ports wired straight to the
+readout's pins, for which the top now has a port strip that has not been placed; flat timing (setup -12.3 ps,
+hold -13.5 ps); the partitions' port clock skew, flat; the cell count, 56% over the estimate; the readout's
+utilization (46.5% against 54%, widened so that it routes). The IR check counts each SRAM at its Liberty's power
+(4.3 to 4.4 mW on the workload) plus the 1.2 mW that the limits add, where the specification takes 1.2 mW a
+macro.
 
 ## RTL freeze
 
@@ -85,7 +89,7 @@ not route ([run R1](runs/r1_readout_congestion.rst)).
 |---|---|---|---|---|
 | `acc_bank` | 7,427 | 239.76 x 62.10 | 241.92 x 64.26 | 49.9% in the base, about 53% with the final design (limits 51% and 55%) |
 | `acc_readout` | 7,356 | 58.05 x 274.32 | 60.21 x 276.48 | 46.2% (specification 54%) |
-| `kingman_acc` | around the partitions, plain channels at most 6.59 um | 322.11 x 290.52 | 326.43 x 294.84 | near-square (1.11 : 1) |
+| `kingman_acc` | around the partitions, plain channels at most 6.59 um, and a port strip of 4.32 um east of the readout (floorplan of run F9) | 326.43 x 290.52 | 330.75 x 294.84 | near-square (1.12 : 1) |
 
 ## Tools
 
