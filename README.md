@@ -129,7 +129,10 @@ on the readout (`-j 2`, beside other runs) and on the top 19 minutes (`-j 6`) fo
 drop and LVS at `-j 8`, whose DRC was stopped unfinished after 149 of 198 deck windows when the session closed. In
 run F8 the top took 6 minutes for its tree, 21 for global route, 71 for detailed route and 75 for its ECO stage
 (which routes the whole top again) at 8 threads, and its `signoff run` without the function checks 77 minutes at
-`-j 8`, most of it DRC (198 deck windows) after LVS (38 minutes).
+`-j 8`, most of it DRC (198 deck windows) after LVS (38 minutes). In run F9 detailed route took 113 minutes for
+the bank at 8 threads and 109 for the readout at 7, their ECO stages (each routing the whole partition again)
+about two and three hours, and `signoff run` without the function checks 12 minutes on the bank and 19 on the
+readout at `-j 8`. The test command (`.ci/run`) took about 13 minutes in a clean worktree at commit e4c95ee.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
