@@ -88,11 +88,11 @@ set_dont_use $dont_use_cells
 # outputs, which also feed the next scan input, cost blk_data 25 ps of setup
 # at SS that the resizer could not win back (run F7).
 add_group_margins 0
-# A level that is routed again keeps 5 ps more, since the bank's second
-# route took up to 23 ps of hold from what the repair had left (run F9)
+# A level that is routed again keeps more in hand (reroute_hold_margin in
+# its settings), since its second route takes hold from what the repair left
 set eco_hold_margin $hold_margin
 if {[info exists eco_reroute_all] && $eco_reroute_all} {
-  set eco_hold_margin [expr {$hold_margin + 5}]
+  set eco_hold_margin [expr {$hold_margin + $reroute_hold_margin}]
 }
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent

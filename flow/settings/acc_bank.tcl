@@ -100,6 +100,9 @@ set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15}
 # the old wires, its third pass stopped on a pin without an access point
 # (DRT-1231, run F7).
 set eco_reroute_all 1
+# Hold kept in hand beyond hold_margin when the ECO routes the bank again.
+# The second route took up to 23 ps from what the repair had left (run F9).
+set reroute_hold_margin 15
 
 # The router gives up after this many passes, and what is left stays in its
 # report for sign-off to count

@@ -84,6 +84,11 @@ set routing_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.25}
 # around the old wires, its second pass stopped on a register's data pin
 # without an access point (DRT-1231, run F9).
 set eco_reroute_all 1
+# Hold kept in hand beyond hold_margin when the ECO routes the readout
+# again. With 5 ps, gather inputs lost 20 ps to the reroute and read -5.3 ps
+# at FF, because their gate's clock came later on its new wire than the
+# clock ECO had estimated (run F10).
+set reroute_hold_margin 15
 
 # The router gives up after this many passes, and what is left stays in its
 # report for sign-off to count

@@ -104,6 +104,8 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # The ECO stage routes the whole top again from its guides. Routed around the
 # old wires, its violations went 2,874, 353, 8,491 in three passes (run F7).
 set eco_reroute_all 1
+# and keeps 5 ps more hold in hand for it
+set reroute_hold_margin 5
 # The router gives up after this many passes, and what is left stays in its
 # report for sign-off to count
 set route_iterations 32
