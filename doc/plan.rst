@@ -284,7 +284,10 @@ of the partition is routed again, so that these arrivals stand. At the top, the 
 after about 470 ps at SS, so the partitions are fed by a spine instead. It runs from the ``core_clk`` port up
 the ingress column, with one buffer level with each bank's clock pin, and along the control strip to the
 readout's pin. Each branch is padded with buffers until the partitions' port registers are clocked within
-about 15 ps of each other. A partition's port-register latency is measured on its routed database
+about 15 ps of each other, except that the readout's are aimed 20 ps later (``spine_partition_delay``).
+Its ``fab_ready`` input passes the top's port buffer and about 50 ps of wire before the readout's pin, on a
+budget that the readout spends almost fully inside, while its ``fab_`` outputs had 68 ps to spare at the top
+in the trial of run F10. A partition's port-register latency is measured on its routed database
 (``flow/port_clock.tcl``, written beside its views), because the midpoint of the view's shortest and longest
 clock path covers all of its registers and put the banks 20 ps away from the readout, whose port registers
 are within 3 ps of the banks' inside their partitions. The tree builder then

@@ -133,13 +133,19 @@ proc pin_clock {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Clock of each partition's port registers at SS (ps)
+# Clock of each partition's port registers at SS (ps), less any lateness
+# that the settings ask of it (spine_partition_delay)
 set_propagated_clock [all_clocks]
 proc partition_clock {iterm} {
-  global port_latency
+  global port_latency spine_partition_delay
   set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  return [expr {[pin_clock $pin] + [dict get $port_latency [[$inst getMaster] getName]]}]
+  set clock [expr {[pin_clock $pin] + [dict get $port_latency $master]}]
+  if {[info exists spine_partition_delay] && [dict exists $spine_partition_delay $master]} {
+    set clock [expr {$clock - [dict get $spine_partition_delay $master]}]
+  }
+  return $clock
 }
 
 # A pad buffer between a net and some of its loads, placed at (x, y).

@@ -72,6 +72,14 @@ set clock_tree_options {-macro_clustering_size 4 -macro_clustering_max_diameter 
 # came out 22 to 87 ps ahead of the partitions' (run F7).
 set spine_route_offset 15
 
+# The readout's port registers are clocked this much (ps) after the banks'.
+# The fab_ready port takes about 50 ps through the port strip's buffer and
+# wire before the readout's pin, on a budget that the readout already spends
+# to within 17 ps on its own, while its fab_ outputs had 68 ps to spare at
+# the top (run F10 trial, -5.2 ps on fab_ready). The boundary between the
+# banks and the readout keeps it within the 30 ps that our skew check allows.
+set spine_partition_delay {acc_readout 20}
+
 # Clock gates over this many registers are split before the tree, which
 # otherwise built four levels under each ingress slice gate and clocked the
 # gate that much ahead of its enable register
