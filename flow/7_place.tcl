@@ -43,12 +43,57 @@ foreach tie [$block getInsts] {
   }
 }
 
+# Anchored cells stand beside their port while the rest is placed around them
+set anchored {}
+if {[info exists place_anchors]} {
+  foreach {pattern port_name} $place_anchors {
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL"} {
+      error "place_anchors: no port $port_name"
+    }
+    set port_box [$port getBBox]
+    # third row from the foot among those under the port, ten sites in
+    set rows {}
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] <= [$port_box xMin] && [$row_box xMax] >= [$port_box xMax]} {
+        lappend rows [list [$row_box yMin] $row]
+      }
+    }
+    set row [lindex [lsort -integer -index 0 $rows] 2 1]
+    if {$row eq ""} {
+      error "place_anchors: no row under $port_name"
+    }
+    lassign [$row getOrigin] row_x y
+    set site_width [[$row getSite] getWidth]
+    set x [expr {max([$port_box xMin], $row_x + 10 * $site_width)}]
+    set x [expr {$row_x + ($x - $row_x) / $site_width * $site_width}]
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+      incr matched
+    }
+    if {!$matched} {
+      error "place_anchors: $pattern matches no cell"
+    }
+    puts "Anchored $matched cells of $pattern beside $port_name"
+  }
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set place_options {}
 if {[info exists place_routability] && $place_routability} {
   lappend place_options -routability_driven
 }
 global_placement -timing_driven -density $place_density {*}$place_options
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # Clock port behind a flop's clock pin, through gates and buffers
 proc clock_root {iterm} {

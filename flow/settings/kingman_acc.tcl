@@ -44,6 +44,11 @@ set mesh_width {0.544 2.0 1.6}
 
 # Placement
 set place_density 0.55
+# The core reset synchronizer stands beside core_rst_n, at the west end of
+# the control strip. Placed freely it went to the east end (x = 309 um), and
+# its output, which forces mxu_row_ready low, crossed the die to the west
+# edge and missed by 3.7 ps at SS (run F10 trial).
+set place_anchors {u_core_reset_sync.* core_rst_n}
 
 # Repair
 set setup_margin 0
