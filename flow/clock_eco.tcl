@@ -135,7 +135,7 @@ dict for {name pin} $registers {
   }
   set old_net [$iterm getNet]
   lassign [[$nearest getInst] getLocation] gate_x gate_y
-  set buffer [buffer_loads [$nearest getNet] [list $iterm] $clock_balance_buffer $gate_x $gate_y clkeco]
+  set buffer [buffer_loads [$nearest getNet] [list $iterm] $clock_eco_buffer $gate_x $gate_y clkeco]
   load_new_net $buffer $nearest_distance
   remove_unloaded $old_net
   puts [format "Clock ECO: %s moved to %s, %.1f um away" $name [[$nearest getInst] getName] \
@@ -219,7 +219,7 @@ for {set round 0} {$round < $clock_eco_rounds} {incr round} {
       lassign [[$block findInst $key] getLocation] x y
     }
     for {set i 0} {$i < $count} {incr i} {
-      set buffer [buffer_loads [[lindex $loads 0] getNet] $loads $clock_balance_buffer $x $y clkeco]
+      set buffer [buffer_loads [[lindex $loads 0] getNet] $loads $clock_eco_buffer $x $y clkeco]
       incr padded
     }
     # The group now goes by its last buffer

@@ -62,14 +62,10 @@ set clock_cluster_diameter 15
 set clock_leaf_reach 12
 # Clock cells beside a macro stay this far (um) from its halo
 set clock_macro_clearance 3.0
-# After global route, clock gates and free-running port registers that are
-# early against the latest tree's (of at least 16 of them), or more than the
-# spread before the latest port register, get buffers in front
-set clock_balance_buffer BUFx4_ASAP7_75t_L
-set clock_balance_tolerance 20
-set clock_balance_rounds 10
-set clock_balance_min_registers 16
-set clock_balance_spread 40
+# Clock gates are not padded at global route. Its estimate put every gated
+# tree within 27 ps, and routed they spread 85 ps (run F10), so the padding
+# made some trees late that the ECO stage then had to take back. The ECO
+# stage balances the tree on its extracted route instead.
 
 # ECO, against the mean routed clock arrival over every register: gates
 # whose port registers are more than the tolerance (ps) late lose their
@@ -77,6 +73,7 @@ set clock_balance_spread 40
 # clock net within clock_eco_reach (um), a gated tree's buffer whose loads
 # are all that late is driven one level higher, and gates and leaves more
 # than the tolerance early get buffers in front.
+set clock_eco_buffer BUFx4_ASAP7_75t_L
 set clock_eco_tolerance 25
 set clock_eco_late 40
 set clock_eco_reach 40

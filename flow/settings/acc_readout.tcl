@@ -63,6 +63,7 @@ set clock_balance_min_registers 16
 # clock net within clock_eco_reach (um), a gated tree's buffer whose loads
 # are all that late is driven one level higher, and gates and leaves more
 # than the tolerance early get buffers in front.
+set clock_eco_buffer BUFx4_ASAP7_75t_L
 set clock_eco_tolerance 25
 set clock_eco_late 40
 set clock_eco_reach 40
