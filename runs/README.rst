@@ -330,6 +330,36 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - not read
      - not read
+   * - F11
+     - ``acc_readout``
+     - ECO stage with 15 ps more hold in hand on the F9 first route, everything off the clock tree routed again, final database, routed timing and sign-off runs
+     - +10.4 routed
+     - 0
+     - +4.5 routed
+     - 0 (F8)
+     - 0 after 17 passes
+     - 4,500
+     - 48.3% routed (sign-off figure)
+   * - F11
+     - ``acc_bank``
+     - ECO stage with 15 ps more hold in hand on the F9 first route (3,515 cells added), everything off the clock tree routed again; stopped, not converging
+     - +11.7 estimated
+     - not read
+     - +25.0 estimated
+     - 0 (F8)
+     - 729 after seven passes, stopped
+     - not read
+     - not read
+   * - F11
+     - ``acc_bank``
+     - rebuilt from the floorplan with long wires buffered at placement and no clock-gate padding, through global route
+     - -17.5 estimated
+     - -88.9
+     - +9.3 estimated
+     - 72 (101 after the stage's repairs)
+     - not run
+     - not read
+     - not read
    * - F10
      - ``acc_readout``
      - ECO stage with the clock ECO on the F9 first route, everything off the clock tree routed again, final database, routed timing and sign-off run

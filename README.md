@@ -12,17 +12,17 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 ## Status
 
-The latest layout run is the tenth pass (run F10, [runs/f10_tenth_pass.rst](runs/f10_tenth_pass.rst)), with the
-flow of commit 3115c8a. It runs the partitions' ECO stage again on their first routes of run F9, now balancing the
-port registers on the extracted clock tree against the mean over every register, which is where sign-off and
-the port budgets count from. The readout's sign-off run was repeated: its port-register skew passes (56.0 ps against
-62.5 ps), setup passes (+9.0 ps), its route is clean, and only hold misses, by 5.3 ps at FF on six input paths.
-The bank's ECO route was stopped unfinished, so the bank's figures are those of run F9. A trial of the top with
-its new port strip, on the partitions' views of run F9, routed clean through its ECO stage and read -5.2 ps of
-setup at SS (on `fab_ready`) and +7.9 ps of hold at FF, but was not signed off, so the top's sign-off figures
-are those of run F8 ([runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst), on the bank of run F7 and the readout
-of run F6; the bank's run F9 is in [runs/f9_ninth_pass.rst](runs/f9_ninth_pass.rst)). No level
-passes as a whole, so nothing is signed off. Figures marked F7 or earlier come from those runs
+The latest layout run is the eleventh pass (run F11, [runs/f11_eleventh_pass.rst](runs/f11_eleventh_pass.rst)),
+with the flow of commit 9153f84. It runs the partitions' ECO stage again on their first routes of run F9, with
+15 ps more hold kept in hand when a level is routed again. The readout is signed off: its whole `signoff run`
+gives SIGNOFF PASS (28 checks passed, six not applicable), with setup +10.4 ps at SS and hold +4.5 ps at FF.
+The bank's ECO stage added 3,515 cells to the routed bank and its route did not converge (729 violations after
+seven passes), so it was stopped, and the bank was rebuilt from its floorplan with its long wires buffered at
+placement and no clock-gate padding, through global route only. The bank's sign-off figures are still those of
+run F9 ([runs/f9_ninth_pass.rst](runs/f9_ninth_pass.rst)). The top was not run. Its sign-off figures are those
+of run F8 ([runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst), on the bank of run F7 and the readout of run F6),
+and a trial on the partitions' views of run F9 is in [runs/f10_tenth_pass.rst](runs/f10_tenth_pass.rst). The
+bank and the top are not signed off. Figures marked F7 or earlier come from those runs
 ([runs/f7_seventh_pass.rst](runs/f7_seventh_pass.rst), [runs/f6_sixth_pass.rst](runs/f6_sixth_pass.rst),
 [runs/f5_fifth_pass.rst](runs/f5_fifth_pass.rst), [runs/f3_third_pass.rst](runs/f3_third_pass.rst)).
 
@@ -32,16 +32,16 @@ passes as a whole, so nothing is signed off. Figures marked F7 or earlier come f
 |---|---|---|---|
 | Throughput (`bench_accum_per_cycle`) | 64 a cycle | 64.0 | `signoff run`, bench, run F4 |
 | Workload throughput with drains | bound 56.7 for the tile mix | 57.96 | `test=workload`, run F4 |
-| Testbench runs | all pass | 16 of 16 items pass (12 tests) on the RTL; the final design's bench passes with the same 12 runs | `signoff run`, bench, runs F4 to F6 |
-| Coverage | 90% of lines and branches | bank 100% / 100% (200 lines, 54 branches), top 100% / 100% (961 lines, 340 branches; 6 points excluded with reasons), readout 100% / 100% (2 points excluded, F3) | `signoff run`, coverage, runs F3 and F6 |
-| Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20; readout 30 of 30, 17 of 20 (F4); top 28 of 30, 20 of 20 | `signoff run`, mutants, runs F4 and F6; survivors in tb/README.rst and signoff/pending |
+| Testbench runs | all pass | 16 of 16 items pass (12 tests) on the RTL; the final design's bench passes with the same 12 runs; on the readout's synthesized and final netlists 24 of 24 gate-level items pass (F11) | `signoff run`, bench and gatesim, runs F4 to F6 and F11 |
+| Coverage | 90% of lines and branches | bank 100% / 100% (200 lines, 54 branches), top 100% / 100% (961 lines, 340 branches; 6 points excluded with reasons), readout 100% / 100% (355 lines, 110 branches; 2 points excluded, F11) | `signoff run`, coverage, runs F3, F6 and F11 |
+| Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20; readout 30 of 30, 17 of 20 (F11); top 28 of 30, 20 of 20 | `signoff run`, mutants, runs F4, F6 and F11; survivors in tb/README.rst and signoff/pending |
 | Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +12.6 ps (F3) | runs F1, F3 |
-| Global-route overflow | none | bank 0 (F6), readout 111 (F6), top 0 (F8) | runs F6 and F8 |
-| Detailed route | no violation | bank 0 after its ECO (F7, F9); readout 0 after its ECO (F10; 690 left in F9); top 0 after its ECO (F8), and 0 with the port strip before its ECO (F10 trial) | runs F6 to F9 |
-| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7) and -50.1 / -13.1 ps (F9), with the ECO; readout +2.1 / +10.4 ps (F6) and +9.0 / -5.3 ps (F10); top -23.7 / +7.1 ps on the partitions' views of F7 and F6, with its ECO (F8) | `flow/final_timing.tcl`, runs F6 to F10 |
+| Global-route overflow | none | bank 0 (F6) and 72 in its rebuild (F11), readout 111 (F6), top 0 (F8) | runs F6, F8 and F11 |
+| Detailed route | no violation | bank 0 after its ECO (F7, F9), and its ECO stages on the F9 route stopped unconverged (F10, F11, 729 left); readout 0 after its ECO (F10, F11; 690 left in F9); top 0 after its ECO (F8), and 0 with the port strip before its ECO (F10 trial) | runs F6 to F11 |
+| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7) and -50.1 / -13.1 ps (F9), with the ECO; readout +2.1 / +10.4 ps (F6), +9.0 / -5.3 ps (F10) and +10.4 / +4.5 ps (F11); top -23.7 / +7.1 ps on the partitions' views of F7 and F6, with its ECO (F8) | `flow/final_timing.tcl`, runs F6 to F11 |
 | Loop-stage slack, bank, routed | 187 ps each | 73.1, 182.7, 202.9 ps with the ECO (F7); 20.0, 145.6, 198.0 ps (F9) | runs F7 and F9 |
-| Clocks | port skew and clock-pin slew limits | bank port skew 123.6 ps and clock-pin slew at TT 74.6 ps (F9; 100.1 and 125.1 ps in F7); readout 56.0 ps and 22.1 ps, both pass (F10; 91.7 and 36.2 ps in F9); top passes (F8); limits 62.5 and 60 ps | `signoff run`, clocks, runs F8 to F10 |
-| Utilization, bank / readout | 51% / 54% | 50.5% routed (F7) / 46.5% routed (F6) | `scripts/check_utilization.py`, runs F6 and F7 |
+| Clocks | port skew and clock-pin slew limits | bank port skew 123.6 ps and clock-pin slew at TT 74.6 ps (F9; 100.1 and 125.1 ps in F7); readout 56.7 ps and 22.3 ps, both pass (F11; 56.0 and 22.1 ps in F10, 91.7 and 36.2 ps in F9); top passes (F8); limits 62.5 and 60 ps | `signoff run`, clocks, runs F8 to F11 |
+| Utilization, bank / readout | 51% / 54% | 50.5% routed (F7) / 46.5% routed (F6); 48.3% by `signoff run` (F11) | `scripts/check_utilization.py`, runs F6 and F7; `signoff run`, F11 |
 | Flat timing, func setup / hold | not negative | setup -12.3 ps at SS (TNS -26.3 ps); hold +8.1, +5.6 and -13.5 ps at SS, TT and FF; shift hold -6.7 ps at FF | `scripts/flat_timing.tcl`, run F8 (top F8, bank F7, readout F6) |
 | Port clock skew, flat | 30 ps within each group and between the groups at a boundary | banks 69.4 ps, readout 92.4 ps (their F7 and F6 trees), top core_clk 25.1 ps, fabric_clk 5.4 ps at SS; the top within 4.8 to 23.9 ps of each partition, bank 2 32.6 ps from the readout | `scripts/port_clock_skew.tcl`, run F8 |
 | Channels between partitions | at most 12 um | 6.59 um widest | `scripts/check_channels.py`, routed top, run F8 |
@@ -49,30 +49,32 @@ passes as a whole, so nothing is signed off. Figures marked F7 or earlier come f
 | Scan chains | shift through every chain | bank 4 of 4 and readout 4 of 4 on their routed netlists, and all 24 chains through the top's ports with the partitions linked in | `scripts/scan_shift`, run F8 (top F8, bank F7, readout F6) |
 | Cells placed, whole block | about 116,000 | 180,727 (W = 28) | [runs/cell_counts.rst](runs/cell_counts.rst) |
 | Final design, bank | in the base outline and pins, 55% | 49.3% placed in the frozen outline (base 46.3%; the base gained 4.1 points to its route), loop stages 204.6 / 213.7 / 219.4 ps placed, outline and pins unchanged | run F7 |
-| Power on the workload | no target (1.2 mW a macro for IR) | readout 13.2 mW, bank 66.6 mW (F9); top 288.8 mW in all with the partitions counted from their own runs, 10.2 mW of it in the top's own cells (F8) | `signoff run`, power, runs F8 and F9 |
-| IR drop | 0.5% a partition, 2.0% at the top | readout 0.37% (F10); bank 0.31% VDD / 0.30% VSS (F9; 0.50% / 0.58% in F7); top 0.82% VDD / 1.48% VSS with the partitions' own power (F8) | `signoff run`, ir, runs F8 and F9 |
-| DRC / LVS | no class beyond a stock block's / clean | bank passes both (F9, the deck on 36 sampled windows), readout passes both (F10); top passes both (F8, the deck on 198 of 990 windows) | `signoff run`, runs F8 and F9 |
-| Sign-off | SIGNOFF PASS | bank SIGNOFF FAIL, 17 checks passed, failed only on the IR drop's pending row of run F7 (now removed), open on slack, clocks and electrical (F9); readout SIGNOFF FAIL, 19 passed, failed only on the clocks check's stale pending row (the clocks pass; row removed), open on hold (-5.3 ps at FF) (F10); top SIGNOFF FAIL, 15 passed, open on slack, electrical and levels (F8); all without design, bench, coverage, mutants, gatesim and rtl | `signoff run`, runs F8 to F10 |
+| Power on the workload | no target (1.2 mW a macro for IR) | readout 13.3 mW (F11), bank 66.6 mW (F9); top 288.8 mW in all with the partitions counted from their own runs, 10.2 mW of it in the top's own cells (F8) | `signoff run`, power, runs F8, F9 and F11 |
+| IR drop | 0.5% a partition, 2.0% at the top | readout 0.37% (F11); bank 0.31% VDD / 0.30% VSS (F9; 0.50% / 0.58% in F7); top 0.82% VDD / 1.48% VSS with the partitions' own power (F8) | `signoff run`, ir, runs F8, F9 and F11 |
+| DRC / LVS | no class beyond a stock block's / clean | bank passes both (F9, the deck on 36 sampled windows), readout passes both (F11, the deck on 40 of 196 windows); top passes both (F8, the deck on 198 of 990 windows) | `signoff run`, runs F8, F9 and F11 |
+| Sign-off | SIGNOFF PASS | bank SIGNOFF FAIL, 17 checks passed, failed only on the IR drop's pending row of run F7 (now removed), open on slack, clocks and electrical (F9); readout SIGNOFF PASS, 28 checks passed in its whole run (F11); top SIGNOFF FAIL, 15 passed, open on slack, electrical and levels (F8); the bank's and the top's runs without design, bench, coverage, mutants, gatesim and rtl | `signoff run`, runs F8, F9 and F11 |
 
-Closed: the specification, with the final design's stochastic rounding; the Murphi models; the reference model;
-the RTL of every level at full size, now frozen; the testbench, its coverage and the mutant bars at every level;
-the final design's RTL and testbench patches in `eco/`, and its placement inside the frozen bank outline and pins;
-every stage of the flow from netlist to GDS; DRC and LVS of every level; the IR drop of every level; the top's
-clocks, macros and hold, and its port clock skew flat; the readout's clocks, setup, route and electrical limits (F10);
-scan shift through every chain of every level on the routed netlists; the partitions' utilization and the
-channels at the top.
+Closed: the readout partition, signed off by a whole `signoff run` (SIGNOFF PASS, run F11); the specification,
+with the final design's stochastic rounding; the Murphi models; the reference model; the RTL of every level at
+full size, now frozen; the testbench, its coverage and the mutant bars at every level; the final design's RTL and
+testbench patches in `eco/`, and its placement inside the frozen bank outline and pins; every stage of the flow
+from netlist to GDS; DRC and LVS of every level; the IR drop of every level; the top's clocks, macros and hold,
+and its port clock skew flat; scan shift through every chain of every level on the routed netlists; the
+partitions' utilization and the channels at the top.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): the bank's clocks, setup, hold and
 slew as of run F9 (port-register skew 123.6 ps, -50.1 ps on an output, -13.1 ps at FF, 60 pins over the slew
-limit), whose run-F10 ECO, balanced on the extracted tree and with long wires buffered, was stopped unrouted;
-the readout's hold (-5.3 ps at FF on six input paths, F10); the top's setup on `fab_ready` (-23.7 ps), slew on
-`scan_mode`'s net across the die and the ports wired straight to the readout's pins (F8), for which the port
-strip and the new repair of `scan_mode` have so far run only in a trial on the partitions' views of run F9,
-routed clean through its ECO (setup -5.2 ps on `fab_ready`, not signed off); flat timing (setup -12.3 ps, hold -13.5 ps); the partitions' port clock skew, flat;
-the cell count, 56% over the estimate; the readout's utilization (46.5% against 54%, widened so that it routes).
-The padding of clock gates at global route still runs, though the ECO stage took back 24 of its buffers in the
-bank; whether to drop it has not been tried. The IR check counts each SRAM at its Liberty's power (4.3 to
-4.4 mW on the workload) plus the 1.2 mW that the limits add, where the specification takes 1.2 mW a macro.
+limit), whose ECO stage on its first route did not converge in runs F10 and F11 and which is being rebuilt with
+its long wires buffered at placement; the top's setup on `fab_ready` (-23.7 ps), slew on `scan_mode`'s net across
+the die and the ports wired straight to the readout's pins (F8), for which the port strip and the new repair of
+`scan_mode` have so far run only in a trial on the partitions' views of run F9, routed clean through its ECO
+(setup -5.2 ps on `fab_ready`, not signed off), and the changes that this trial asked for (the readout clocked
+20 ps later, the core reset synchronizer beside its pin) are not yet run; flat timing (setup -12.3 ps, hold
+-13.5 ps); the partitions' port clock skew, flat; the cell count, 56% over the estimate; the readout's
+utilization (48.3% against 54%, widened so that it routes). The IR check counts each SRAM at its Liberty's power
+(4.3 to 4.4 mW on the workload) plus the 1.2 mW that the limits add, where the specification takes 1.2 mW a
+macro. `make signoff` has never run from a clean checkout to its end, and at the stage times below it would take
+longer than one working session.
 
 ## RTL freeze
 
@@ -133,7 +135,7 @@ run F8 the top took 6 minutes for its tree, 21 for global route, 71 for detailed
 `-j 8`, most of it DRC (198 deck windows) after LVS (38 minutes). In run F9 detailed route took 113 minutes for
 the bank at 8 threads and 109 for the readout at 7, their ECO stages (each routing the whole partition again)
 about two and three hours, and `signoff run` without the function checks 12 minutes on the bank and 19 on the
-readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. The test command (`.ci/run`) passed in a clean worktree at commit 3115c8a in 27 minutes, beside three flow runs (about 13 minutes alone at e4c95ee).
+readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. In run F11 the readout's ECO stage took 3 hours 40 minutes at 5 threads (detailed route 3 hours 32 minutes in 17 passes), its `signoff run` without the function checks 21 minutes at `-j 5` and its whole `signoff run` 26 minutes at `-j 6`, and the bank's rebuild took 14 minutes from floorplan through the tree stage and 60 minutes for the global route stage at 8 threads. The test command (`.ci/run`) passed in a clean worktree at commit f10b5bb in 16 minutes, beside the bank's global route (27 minutes at 3115c8a beside three flow runs).
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
