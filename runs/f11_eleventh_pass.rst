@@ -79,9 +79,11 @@ extracted route instead (commit 2ec6c11). That rebuild ran through global route 
    * - Overflow
      - 72 on the first global route (8 horizontal, 6 vertical at most), 101 on 87 edges after the repairs
 
-Setup is within 5% of the period, but global route left overflow, on M2 to M6 alike, in small spots along lanes
-6 and 8 at 8 to 35 um from the south edge, next to the macro row. Detailed route was not started on it. The
-congestion map and the cells in those spots were not read in this session.
+Setup is within 5% of the period, but global route left overflow on M2 to M6 alike. Grouped by place from the
+stage's congestion report, 76 of its 87 edges are horizontal and they lie beside mantissa macros 2 and 3
+(x = 80 to 100 um and 140 to 150 um), below the macros' top edge at 34.7 um, 27 of them within 10 um of the
+south edge. Detailed route was not started on it. The congestion map picture and the nets through those spots
+were not read in this session.
 
 Readout sign-off
 ----------------
