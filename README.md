@@ -18,7 +18,7 @@ with the flow of commit 9153f84. It runs the partitions' ECO stage again on thei
 gives SIGNOFF PASS (28 checks passed, six not applicable), with setup +10.4 ps at SS and hold +4.5 ps at FF.
 The bank's ECO stage added 3,515 cells to the routed bank and its route did not converge (729 violations after
 seven passes), so it was stopped, and the bank was rebuilt from its floorplan with its long wires buffered at
-placement and no clock-gate padding, through global route only. The bank's sign-off figures are still those of
+placement and no clock-gate padding (flow of commit 2ec6c11), through global route only. The bank's sign-off figures are still those of
 run F9 ([runs/f9_ninth_pass.rst](runs/f9_ninth_pass.rst)). The top was not run. Its sign-off figures are those
 of run F8 ([runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst), on the bank of run F7 and the readout of run F6),
 and a trial on the partitions' views of run F9 is in [runs/f10_tenth_pass.rst](runs/f10_tenth_pass.rst). The
