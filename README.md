@@ -41,7 +41,7 @@ bank and the top are not signed off. Figures marked F7 or earlier come from thos
 | Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7) and -50.1 / -13.1 ps (F9), with the ECO; readout +2.1 / +10.4 ps (F6), +9.0 / -5.3 ps (F10) and +10.4 / +4.5 ps (F11); top -23.7 / +7.1 ps on the partitions' views of F7 and F6, with its ECO (F8) | `flow/final_timing.tcl`, runs F6 to F11 |
 | Loop-stage slack, bank, routed | 187 ps each | 73.1, 182.7, 202.9 ps with the ECO (F7); 20.0, 145.6, 198.0 ps (F9) | runs F7 and F9 |
 | Clocks | port skew and clock-pin slew limits | bank port skew 123.6 ps and clock-pin slew at TT 74.6 ps (F9; 100.1 and 125.1 ps in F7); readout 56.7 ps and 22.3 ps, both pass (F11; 56.0 and 22.1 ps in F10, 91.7 and 36.2 ps in F9); top passes (F8); limits 62.5 and 60 ps | `signoff run`, clocks, runs F8 to F11 |
-| Utilization, bank / readout | 51% / 54% | 50.5% routed (F7) / 46.5% routed (F6); 48.3% by `signoff run` (F11) | `scripts/check_utilization.py`, runs F6 and F7; `signoff run`, F11 |
+| Utilization, bank / readout | 51% / 54% | 50.5% routed (F7) / 48.3% routed (F11; 46.5% in F6) | `scripts/check_utilization.py`, runs F7 and F11 |
 | Flat timing, func setup / hold | not negative | setup -12.3 ps at SS (TNS -26.3 ps); hold +8.1, +5.6 and -13.5 ps at SS, TT and FF; shift hold -6.7 ps at FF | `scripts/flat_timing.tcl`, run F8 (top F8, bank F7, readout F6) |
 | Port clock skew, flat | 30 ps within each group and between the groups at a boundary | banks 69.4 ps, readout 92.4 ps (their F7 and F6 trees), top core_clk 25.1 ps, fabric_clk 5.4 ps at SS; the top within 4.8 to 23.9 ps of each partition, bank 2 32.6 ps from the readout | `scripts/port_clock_skew.tcl`, run F8 |
 | Channels between partitions | at most 12 um | 6.59 um widest | `scripts/check_channels.py`, routed top, run F8 |
