@@ -92,7 +92,13 @@ set min_clock_layer M4
 # passes (run F3), while M5 ran at 23%. More is kept free on M2 and M3, so
 # global route lifts wires to M4 to M6 (M2 demand 171,000 to 119,000 on the
 # clock-tree database, 106 overflowing edges).
-set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.15}
+# Nothing is kept free on M6. The macros block M1 to M4, so M6 is the only
+# horizontal layer over them, and with 15% kept the rebuilt bank's global
+# route overflowed by one track on 64 edges over mantissa macros 2 and 3,
+# crossed by 383 and 554 nets whose pins all lie below the macros' top edge
+# (run F11). M6 carries no cell pins, so detailed route needs no spare
+# tracks there.
+set routing_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0}
 # The ECO stage routes the whole bank again from its guides. Routed around
 # the old wires, its third pass stopped on a pin without an access point
 # (DRT-1231, run F7).
