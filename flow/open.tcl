@@ -103,6 +103,19 @@ proc read_constraints {{mode func}} {
 proc add_group_margins {{enable 1}} {
   global endpoint_groups clock_setup_uncertainty
   if {![info exists endpoint_groups]} return
+
+  # The port budgets count from the SDC's reference register, which keeps
+  # the plain uncertainty. With the margin on its clock pin every output of
+  # the bank took the loop stages' 187 ps as well, and global route's repair
+  # spent its passes on blk_data (run F12).
+  set reference ""
+  if {[info exists ::outside]} {
+    set at [lsearch -exact $::outside -reference_pin]
+    if {$at >= 0} {
+      set reference [get_full_name [lindex $::outside [expr {$at + 1}]]]
+    }
+  }
+
   foreach {name patterns target} $endpoint_groups {
     if {!$enable} {
       set target 0
@@ -112,9 +125,18 @@ proc add_group_margins {{enable 1}} {
       puts "Endpoint group $name matches no cell"
       continue
     }
-    set clock_pins [get_pins -quiet -of_objects $cells -filter "is_clock == 1"]
+    set clock_pins {}
+    foreach pin [get_pins -quiet -of_objects $cells -filter "is_clock == 1"] {
+      if {[get_full_name $pin] ne $reference} {
+        lappend clock_pins $pin
+      }
+    }
     set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $target}] $clock_pins
     puts "Endpoint group $name: [llength $clock_pins] registers with $target ps of margin"
+  }
+  if {$reference ne ""} {
+    set_clock_uncertainty -setup $clock_setup_uncertainty [get_pins $reference]
+    puts "Port reference $reference keeps $clock_setup_uncertainty ps"
   }
 }
 
