@@ -74,10 +74,14 @@ puts [format "Clock ECO: %d port registers, %.1f to %.1f ps, against a mean of %
 print_groups $groups
 
 # Late gates
-# A gate whose port registers are late loses the buffers that drive it
-# alone, one a round: those that global route put in front of the bank's
-# drain gates left them 53 to 79 ps after the mean once routed (run F9).
+# A gate whose port registers are late is clocked one buffer higher a
+# round, and a buffer left without loads goes. The buffers that global
+# route put in front of the bank's drain gates left them 53 to 79 ps after
+# the mean once routed (run F9), and the drain's word gate, behind a leaf
+# and a far-load buffer that it shared, came 73 to 103 ps after it (run
+# F12). A gate is never moved onto another gate's output or the clock port.
 set unpadded 0
+set gates_lifted 0
 for {set round 0} {$round < $clock_eco_rounds} {incr round} {
   set target [register_mean]
   set removed_round 0
@@ -86,12 +90,20 @@ for {set round 0} {$round < $clock_eco_rounds} {incr round} {
     set clock_pin [[$block findInst $key] findITerm CLK]
     set net [$clock_pin getNet]
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength [net_loads $net]] != 1} continue
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set upper [[$driver findITerm A] getNet]
+    set upper_driver [net_driver $upper]
+    if {$upper_driver eq "NULL" || ![string match BUF* [[$upper_driver getMaster] getName]]} continue
+    set shared [expr {[llength [net_loads $net]] > 1}]
     $clock_pin disconnect
     $clock_pin connect $upper
-    remove_unloaded $net
-    incr unpadded
+    if {$shared} {
+      puts [format "Clock ECO: gate %s moved from %s to %s" $key [$driver getName] [$upper_driver getName]]
+      incr gates_lifted
+    } else {
+      remove_unloaded $net
+      incr unpadded
+    }
     incr removed_round
   }
   if {!$removed_round} break
@@ -246,6 +258,6 @@ for {set round 0} {$round < $clock_eco_rounds} {incr round} {
 
 set groups [register_groups $registers]
 set values [all_arrivals $groups]
-puts [format "Clock ECO: %d gate buffers removed, %d registers moved, %d buffers lifted, %d buffers added; %.1f to %.1f ps, against a mean of %.1f" \
-  $unpadded $moved $lifted $padded [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [register_mean]]
+puts [format "Clock ECO: %d gate buffers removed, %d gates moved up, %d registers moved, %d buffers lifted, %d buffers added; %.1f to %.1f ps, against a mean of %.1f" \
+  $unpadded $gates_lifted $moved $lifted $padded [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [register_mean]]
 print_groups $groups
