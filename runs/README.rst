@@ -330,6 +330,26 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - not read
      - not read
+   * - F12
+     - ``kingman_acc`` (trial)
+     - on the bank's F9 and the readout's F11 views in a worktree of 09cbfc5: floorplan to the final database with its ECO stage; not signed off
+     - -27.2 routed
+     - -104.5
+     - +7.6 routed
+     - 0
+     - 0 after five passes, and 0 after the ECO's six
+     - not read
+     - not read
+   * - F12
+     - ``acc_bank``
+     - global route stage again with no M6 tracks kept free, then detailed route
+     - -69.2 estimated
+     - -568.9
+     - +11.8 estimated
+     - 0 (1 after the stage's repairs)
+     - 0 after 13 passes
+     - not read
+     - not read
    * - F11
      - ``acc_readout``
      - ECO stage with 15 ps more hold in hand on the F9 first route, everything off the clock tree routed again, final database, routed timing and sign-off runs
