@@ -210,9 +210,10 @@ about 240 by 260 um at the estimated areas (0.15 um2 a cell, to be replaced by t
      - the top's buffers of the ``fab_`` ports, each level with its readout pin
    * - control strip
      - south edge under the banks and readout, about 14 um high
-     - the sequencer and the core reset synchronizer at the west end beside ``mxu_row_addr``, flags, ready and
-       ``core_rst_n``; the register block, AHB bridge and the bridge's synchronizers at the east end beside the
-       ``ahb_`` pins
+     - the sequencer at the west end beside ``mxu_row_addr``, flags, ready and ``core_rst_n``; the core reset
+       synchronizer in the middle (x = 165 um), between ``mxu_row_ready`` on the west edge and the readout's
+       ``fab_valid``, both of which it holds in reset; the register block, AHB bridge and the bridge's
+       synchronizers at the east end beside the ``ahb_`` pins
 
 ``mxu_row_data`` pins run down the west edge in column order, column 0 at the north, on M4 and M6, so each
 bank's 512 bits enter beside it. The ``mxu_`` control bits sit at the south end of the west edge, ``fab_`` and

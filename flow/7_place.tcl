@@ -43,20 +43,28 @@ foreach tie [$block getInsts] {
   }
 }
 
-# Anchored cells stand beside their port while the rest is placed around them
+# Anchored cells stand in the third row of the port's edge, under the port
+# or at a given x (um), while the rest is placed around them
 set anchored {}
 if {[info exists place_anchors]} {
-  foreach {pattern port_name} $place_anchors {
+  foreach {pattern port_name position} $place_anchors {
     set port [$block findBTerm $port_name]
     if {$port eq "NULL"} {
       error "place_anchors: no port $port_name"
     }
     set port_box [$port getBBox]
-    # third row from the foot among those under the port, ten sites in
+    if {$position eq "port"} {
+      set anchor_x [$port_box xMin]
+    } elseif {[string is double -strict $position]} {
+      set anchor_x [expr {round($position * $dbu)}]
+    } else {
+      error "place_anchors: $position is neither port nor an x in um"
+    }
+    # third row from the foot among those under the anchor, ten sites in
     set rows {}
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      if {[$row_box xMin] <= [$port_box xMin] && [$row_box xMax] >= [$port_box xMax]} {
+      if {[$row_box xMin] <= $anchor_x && [$row_box xMax] >= $anchor_x} {
         lappend rows [list [$row_box yMin] $row]
       }
     }
@@ -66,8 +74,9 @@ if {[info exists place_anchors]} {
     }
     lassign [$row getOrigin] row_x y
     set site_width [[$row getSite] getWidth]
-    set x [expr {max([$port_box xMin], $row_x + 10 * $site_width)}]
+    set x [expr {max($anchor_x, $row_x + 10 * $site_width)}]
     set x [expr {$row_x + ($x - $row_x) / $site_width * $site_width}]
+    set start_x $x
     set matched 0
     foreach inst [$block getInsts] {
       if {![string match $pattern [$inst getName]]} continue
@@ -81,7 +90,7 @@ if {[info exists place_anchors]} {
     if {!$matched} {
       error "place_anchors: $pattern matches no cell"
     }
-    puts "Anchored $matched cells of $pattern beside $port_name"
+    puts [format "Anchored %d cells of %s at x = %.2f um, y = %.2f um" $matched $pattern [expr {$start_x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
 

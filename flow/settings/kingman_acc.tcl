@@ -44,11 +44,14 @@ set mesh_width {0.544 2.0 1.6}
 
 # Placement
 set place_density 0.55
-# The core reset synchronizer stands beside core_rst_n, at the west end of
-# the control strip. Placed freely it went to the east end (x = 309 um), and
-# its output, which forces mxu_row_ready low, crossed the die to the west
-# edge and missed by 3.7 ps at SS (run F10 trial).
-set place_anchors {u_core_reset_sync.* core_rst_n}
+# The core reset synchronizer stands in the middle of the control strip. Its
+# output forces mxu_row_ready low on the west edge and reaches fab_valid
+# through the readout on the east. Placed freely at the east end (x = 309 um)
+# it missed mxu_row_ready by 3.7 ps at SS (run F10 trial), and anchored
+# beside core_rst_n at the west end it missed fab_valid by 10.2 ps (run F12
+# trial). With the same delay a micron on both paths, they meet near
+# x = 165 um.
+set place_anchors {u_core_reset_sync.* core_rst_n 165}
 
 # Repair
 set setup_margin 0
