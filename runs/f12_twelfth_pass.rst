@@ -164,3 +164,19 @@ The top's clock reaches its own registers through six pad buffers at the spine's
 the root of its own tree (about 600 ps at SS), so that they meet the partitions' port registers. Every path
 between two of its branches carries the 5% derate on several hundred picoseconds of clock path that the two do
 not share.
+
+Where the run stands
+--------------------
+
+When this record was written the bank's second ECO stage was in its detailed route (18,678 violations after the
+first pass, at 13 threads), so the bank has no final database, views or sign-off from this run, and its
+figures remain those of run F9. The top's trial is not signed off and its views were not kept for use.
+
+What was not run
+----------------
+
+No ``signoff run`` was made in this run. The function checks were not run again, since no RTL or testbench
+changed. The flat timing and the project's port clock skew script were not run. The top's trial used the
+bank's views of run F9, and the reset synchronizer's new place in the middle of the control strip was taken
+through the placement stage on the trial's scan database only. The test command (``.ci/run``) passed in a
+clean worktree at commit 22619bb in 20 minutes.

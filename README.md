@@ -12,17 +12,17 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 
 ## Status
 
-The latest layout run is the eleventh pass (run F11, [runs/f11_eleventh_pass.rst](runs/f11_eleventh_pass.rst)),
-with the flow of commit 9153f84. It runs the partitions' ECO stage again on their first routes of run F9, with
-15 ps more hold kept in hand when a level is routed again. The readout is signed off: its whole `signoff run`
-gives SIGNOFF PASS (28 checks passed, six not applicable), with setup +10.4 ps at SS and hold +4.5 ps at FF.
-The bank's ECO stage added 3,515 cells to the routed bank and its route did not converge (729 violations after
-seven passes), so it was stopped, and the bank was rebuilt from its floorplan with its long wires buffered at
-placement and no clock-gate padding (flow of commit 2ec6c11), through global route only. The bank's sign-off figures are still those of
-run F9 ([runs/f9_ninth_pass.rst](runs/f9_ninth_pass.rst)). The top was not run. Its sign-off figures are those
-of run F8 ([runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst), on the bank of run F7 and the readout of run F6),
-and a trial on the partitions' views of run F9 is in [runs/f10_tenth_pass.rst](runs/f10_tenth_pass.rst). The
-bank and the top are not signed off. Figures marked F7 or earlier come from those runs
+The latest layout run is the twelfth pass (run F12, [runs/f12_twelfth_pass.rst](runs/f12_twelfth_pass.rst)),
+with the flow of commits 4cc914d to 70d7664. The rebuilt bank now routes globally without overflow, because it
+keeps no M6 tracks free over its macros, and its detailed route ended clean. Its ECO stage, with a clock ECO
+that also moves a late clock gate off a shared buffer, is running at the end of this record, so the bank's
+sign-off figures are still those of run F9 ([runs/f9_ninth_pass.rst](runs/f9_ninth_pass.rst)). The readout is
+signed off: its whole `signoff run` of run F11 gives SIGNOFF PASS (28 checks passed, six not applicable), with
+setup +10.4 ps at SS and hold +4.5 ps at FF ([runs/f11_eleventh_pass.rst](runs/f11_eleventh_pass.rst)). The top
+ran as a trial on the bank's views of run F9 and the readout's of run F11, routed clean through its ECO stage
+(setup -27.2 ps at SS, hold +7.6 ps at FF, not signed off). The top's sign-off figures are those of run F8
+([runs/f8_eighth_pass.rst](runs/f8_eighth_pass.rst), on the bank of run F7 and the readout of run F6). The bank
+and the top are not signed off. Figures marked F7 or earlier come from those runs
 ([runs/f7_seventh_pass.rst](runs/f7_seventh_pass.rst), [runs/f6_sixth_pass.rst](runs/f6_sixth_pass.rst),
 [runs/f5_fifth_pass.rst](runs/f5_fifth_pass.rst), [runs/f3_third_pass.rst](runs/f3_third_pass.rst)).
 
@@ -36,9 +36,9 @@ bank and the top are not signed off. Figures marked F7 or earlier come from thos
 | Coverage | 90% of lines and branches | bank 100% / 100% (200 lines, 54 branches), top 100% / 100% (961 lines, 340 branches; 6 points excluded with reasons), readout 100% / 100% (355 lines, 110 branches; 2 points excluded, F11) | `signoff run`, coverage, runs F3, F6 and F11 |
 | Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20; readout 30 of 30, 17 of 20 (F11); top 28 of 30, 20 of 20 | `signoff run`, mutants, runs F4, F6 and F11; survivors in tb/README.rst and signoff/pending |
 | Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +12.6 ps (F3) | runs F1, F3 |
-| Global-route overflow | none | bank 0 (F6) and 72 in its rebuild (F11), readout 111 (F6), top 0 (F8) | runs F6, F8 and F11 |
-| Detailed route | no violation | bank 0 after its ECO (F7, F9), and its ECO stages on the F9 route stopped unconverged (F10, F11, 729 left); readout 0 after its ECO (F10, F11; 690 left in F9); top 0 after its ECO (F8), and 0 with the port strip before its ECO (F10 trial) | runs F6 to F11 |
-| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7) and -50.1 / -13.1 ps (F9), with the ECO; readout +2.1 / +10.4 ps (F6), +9.0 / -5.3 ps (F10) and +10.4 / +4.5 ps (F11); top -23.7 / +7.1 ps on the partitions' views of F7 and F6, with its ECO (F8) | `flow/final_timing.tcl`, runs F6 to F11 |
+| Global-route overflow | none | bank 0 in its rebuild (F12; 72 in F11), readout 111 (F6), top 0 (F8, and the F12 trial) | runs F6, F8, F11 and F12 |
+| Detailed route | no violation | bank 0 after its ECO (F7, F9), its ECO stages on the F9 route stopped unconverged (F10, F11, 729 left), and 0 on its rebuild's first route (F12); readout 0 after its ECO (F10, F11; 690 left in F9); top 0 after its ECO (F8, and the F12 trial), and 0 with the port strip before its ECO (F10 trial) | runs F6 to F12 |
+| Routed setup / hold WNS, func, SS / FF | not negative | bank +68.9 / -7.1 ps (F7) and -50.1 / -13.1 ps (F9), with the ECO; readout +2.1 / +10.4 ps (F6), +9.0 / -5.3 ps (F10) and +10.4 / +4.5 ps (F11); top -23.7 / +7.1 ps on the partitions' views of F7 and F6, with its ECO (F8), and -27.2 / +7.6 ps in the F12 trial on the bank's F9 and the readout's F11 views | `flow/final_timing.tcl`, runs F6 to F12 |
 | Loop-stage slack, bank, routed | 187 ps each | 73.1, 182.7, 202.9 ps with the ECO (F7); 20.0, 145.6, 198.0 ps (F9) | runs F7 and F9 |
 | Clocks | port skew and clock-pin slew limits | bank port skew 123.6 ps and clock-pin slew at TT 74.6 ps (F9; 100.1 and 125.1 ps in F7); readout 56.7 ps and 22.3 ps, both pass (F11; 56.0 and 22.1 ps in F10, 91.7 and 36.2 ps in F9); top passes (F8); limits 62.5 and 60 ps | `signoff run`, clocks, runs F8 to F11 |
 | Utilization, bank / readout | 51% / 54% | 50.5% routed (F7) / 48.3% routed (F11; 46.5% in F6) | `scripts/check_utilization.py`, runs F7 and F11 |
@@ -64,12 +64,13 @@ partitions' utilization and the channels at the top.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): the bank's clocks, setup, hold and
 slew as of run F9 (port-register skew 123.6 ps, -50.1 ps on an output, -13.1 ps at FF, 60 pins over the slew
-limit), whose ECO stage on its first route did not converge in runs F10 and F11 and which is being rebuilt with
-its long wires buffered at placement; the top's setup on `fab_ready` (-23.7 ps), slew on `scan_mode`'s net across
+limit), whose ECO stage on its first route did not converge in runs F10 and F11, and whose rebuild with its
+long wires buffered at placement is routed and in its ECO stage (F12); the top's setup on `fab_ready` (-23.7 ps), slew on `scan_mode`'s net across
 the die and the ports wired straight to the readout's pins (F8), for which the port strip and the new repair of
 `scan_mode` have so far run only in a trial on the partitions' views of run F9, routed clean through its ECO
 (setup -5.2 ps on `fab_ready`, not signed off), and the changes that this trial asked for (the readout clocked
-20 ps later, the core reset synchronizer beside its pin) are not yet run; flat timing (setup -12.3 ps, hold
+20 ps later, the core reset synchronizer beside its pin) left `fab_ready` at -13.7 ps, the synchronizer's path
+to `fab_valid` at -10.2 ps and bank 0's update inputs at -27.2 ps in the trial of run F12; flat timing (setup -12.3 ps, hold
 -13.5 ps); the partitions' port clock skew, flat; the cell count, 56% over the estimate; the readout's
 utilization (48.3% against 54%, widened so that it routes). The IR check counts each SRAM at its Liberty's power
 (4.3 to 4.4 mW on the workload) plus the 1.2 mW that the limits add, where the specification takes 1.2 mW a
@@ -135,7 +136,7 @@ run F8 the top took 6 minutes for its tree, 21 for global route, 71 for detailed
 `-j 8`, most of it DRC (198 deck windows) after LVS (38 minutes). In run F9 detailed route took 113 minutes for
 the bank at 8 threads and 109 for the readout at 7, their ECO stages (each routing the whole partition again)
 about two and three hours, and `signoff run` without the function checks 12 minutes on the bank and 19 on the
-readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. In run F11 the readout's ECO stage took 3 hours 40 minutes at 5 threads (detailed route 3 hours 32 minutes in 17 passes), its `signoff run` without the function checks 21 minutes at `-j 5` and its whole `signoff run` 26 minutes at `-j 6`, and the bank's rebuild took 14 minutes from floorplan through the tree stage and 60 minutes for the global route stage at 8 threads. The test command (`.ci/run`) passed in a clean worktree at commit f10b5bb in 16 minutes, beside the bank's global route (27 minutes at 3115c8a beside three flow runs).
+readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. In run F11 the readout's ECO stage took 3 hours 40 minutes at 5 threads (detailed route 3 hours 32 minutes in 17 passes), its `signoff run` without the function checks 21 minutes at `-j 5` and its whole `signoff run` 26 minutes at `-j 6`, and the bank's rebuild took 14 minutes from floorplan through the tree stage and 60 minutes for the global route stage at 8 threads. In run F12 the bank's global route stage took 17 minutes at 8 threads and its detailed route 2 hours 59 minutes at 9 (13 passes), and the top's trial took 8 minutes from floorplan through the tree stage and 21 minutes for global route at 4 threads, then 87 minutes for detailed route and 110 minutes for its ECO stage at 5. The test command (`.ci/run`) passed in a clean worktree at commit 22619bb in 20 minutes, beside the bank's ECO stage (16 minutes at f10b5bb beside the bank's global route).
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
