@@ -103,6 +103,15 @@ Detailed route of the rebuilt bank at 9 threads ended clean after 13 passes in 2
 1,542, 85, 62, 55, then 7 for four passes, 3 for two, then 0), with 404,245 um of wire. Its first four passes
 ran as fast as the route of run F9, and the last few violations took the other 70 minutes.
 
+.. figure:: acc_bank_f12_route.png
+
+   ``acc_bank`` after its first route in run F12 (``flow/picture.tcl`` and ``scripts/layout_picture.py`` on
+   ``12_route.odb``): flops green, other cells blue, the eight macros red along the south edge.
+
+The cells crowd the west and middle of the bank, on the side of its update pins, and leave the north-east
+above mantissa macros 4 to 6 nearly empty, so the lanes' logic spreads across the macros and many of their
+nets cross over them.
+
 The ECO stage and the drain's word gate
 ---------------------------------------
 
