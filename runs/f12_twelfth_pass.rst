@@ -177,8 +177,8 @@ not share.
 Where the run stands
 --------------------
 
-When this record was written the bank's second ECO stage was in its detailed route (18,678 violations after the
-first pass, at 13 threads), so the bank has no final database, views or sign-off from this run, and its
+When this record was last written the bank's second ECO stage was in its detailed route at 13 threads, with 26
+violations left after nine passes (18,678, 2,177, 1,392, 161, 100, 95, 54, 26, 26) in 2 hours 40 minutes, so the bank has no final database, views or sign-off from this run, and its
 figures remain those of run F9. The top's trial is not signed off and its views were not kept for use.
 
 What was not run
