@@ -177,8 +177,12 @@ not share.
 Where the run stands
 --------------------
 
-When this record was last written the bank's second ECO stage was in its detailed route at 13 threads, with 26
-violations left after nine passes (18,678, 2,177, 1,392, 161, 100, 95, 54, 26, 26) in 2 hours 40 minutes, so the bank has no final database, views or sign-off from this run, and its
+The bank's second ECO stage ended clean after 11 passes (18,678, 2,177, 1,392, 161, 100, 95, 54, 26, 26, 26, 0)
+in 3 hours 10 minutes at 13 threads, and its final database was written. ``flow/final_timing.tcl`` on it, run by
+hand in func only: setup +80.8 ps at SS, +158.1 ps at TT and +184.0 ps at FF, but hold -22.9 ps at SS (TNS
+-378.7 ps), -46.0 ps at TT and -62.0 ps at FF (TNS -6,220 ps), where the ECO's estimate had left +25.0 ps; loop
+stages 126.5, 174.2 and 173.6 ps at SS against 187 ps. The hold paths were not read before the session ended. Its
+views and sign-off were not made, so the bank has no final database, views or sign-off from this run, and its
 figures remain those of run F9. The top's trial is not signed off and its views were not kept for use.
 
 What was not run
