@@ -15,7 +15,8 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 The latest layout run is the twelfth pass (run F12, [runs/f12_twelfth_pass.rst](runs/f12_twelfth_pass.rst)),
 with the flow of commits 4cc914d to 70d7664. The rebuilt bank now routes globally without overflow, because it
 keeps no M6 tracks free over its macros, and its detailed route ended clean. Its ECO stage, with a clock ECO
-that also moves a late clock gate off a shared buffer, is running at the end of this record, so the bank's
+that also moves a late clock gate off a shared buffer, routed clean, but its final database misses hold by
+62.0 ps at FF by our own timing script (setup +80.8 ps at SS), and it has no views or sign-off yet, so the bank's
 sign-off figures are still those of run F9 ([runs/f9_ninth_pass.rst](runs/f9_ninth_pass.rst)). The readout is
 signed off: its whole `signoff run` of run F11 gives SIGNOFF PASS (28 checks passed, six not applicable), with
 setup +10.4 ps at SS and hold +4.5 ps at FF ([runs/f11_eleventh_pass.rst](runs/f11_eleventh_pass.rst)). The top
@@ -65,7 +66,7 @@ partitions' utilization and the channels at the top.
 Open, each with its figure and cause in [signoff/pending](signoff/pending): the bank's clocks, setup, hold and
 slew as of run F9 (port-register skew 123.6 ps, -50.1 ps on an output, -13.1 ps at FF, 60 pins over the slew
 limit), whose ECO stage on its first route did not converge in runs F10 and F11, and whose rebuild with its
-long wires buffered at placement is routed and in its ECO stage (F12); the top's setup on `fab_ready` (-23.7 ps), slew on `scan_mode`'s net across
+long wires buffered at placement is routed through its ECO stage with hold -62.0 ps at FF (F12); the top's setup on `fab_ready` (-23.7 ps), slew on `scan_mode`'s net across
 the die and the ports wired straight to the readout's pins (F8), for which the port strip and the new repair of
 `scan_mode` have so far run only in a trial on the partitions' views of run F9, routed clean through its ECO
 (setup -5.2 ps on `fab_ready`, not signed off), and the changes that this trial asked for (the readout clocked
