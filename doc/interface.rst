@@ -289,7 +289,9 @@ A row may therefore recur every third cycle. Its value is exact at every distanc
 Rows of a tile drain in row order, and tiles in the order they were armed. The drain of a tile's next row waits
 until that row is FINISHED, even if later rows are. A drain reads the row from all four banks at once and
 needs the bank read port in a cycle in which no update reads it: an idle cycle, or a first pass. If no such slot
-comes, ``mxu_row_ready`` goes low for one cycle to make one. Drains are at least four cycles apart, and one is
+comes, ``mxu_row_ready`` goes low for one cycle to make one. A ready drain waits for no later slot. If the row in
+cycle 1 is a pass that is not first, ``mxu_row_ready`` is low in the next cycle, so each drain costs at most one
+stall. Drains are at least four cycles apart, and one is
 scheduled only while the 64-line output buffer has at least two lines that are neither filled nor reserved. The drain
 then reserves the row's lines (one in FP8, two in BF16).
 
@@ -477,6 +479,10 @@ zero and ignore writes. Writes to read-only words are ignored with OKAY.
      - RO
      - 0
      -
+
+STATUS, ERROR, ERROR_INFO, TILE_STATE, TILE_LINES and TILE_ABSMAX change at the end of ``core_clk`` cycle 2
+after the event that sets them, counting as cycle 0 the cycle in which the row was on the ``mxu_`` port or the
+line was taken on ``fab_``. A read returns the values of the ``core_clk`` cycle in which the bridge performs it.
 
 ERROR_INFO captures the row and kind of the first error seen while VALID is clear. VALID clears when a write
 to ERROR leaves every ERROR bit clear, and ROW and KIND keep their values. An error in the same cycle as that write still sets its bit and, if it
