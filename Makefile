@@ -198,7 +198,7 @@ signoff: gds final-timing abstracts
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(B)/$$level/logs/signoff.log 2>&1 || status=1; \
 	  echo "$$level: $$(tail -n 1 $(B)/$$level/logs/signoff.log) ($$(( $$(date +%s) - start )) s)"; \
 	done; \
-	$(MAKE) -k signoff-scripts four-state vt-share THREADS=$(THREADS) || status=1; \
+	$(MAKE) -k signoff-scripts four-state bridge-reset vt-share THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist,
@@ -229,6 +229,12 @@ FORCE:
 .PHONY: four-state
 four-state:
 	tests/four_state/run.sh
+
+# Resets near a fabric_clk edge during a register access, on the bridge's
+# gate netlist with the request flop's input 40 ps late
+.PHONY: bridge-reset
+bridge-reset:
+	tests/bridge_reset/run.sh
 
 # Global-route congestion of a placed level (LEVEL=acc_bank or acc_readout)
 .PHONY: congestion

@@ -60,9 +60,11 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[23]}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # Asynchronous reset inputs: bounded by one period of the mode, no clock
-# relation. In shift mode scan_mode bypasses the synchronizers, so the raw
-# reset reaches mxu_row_ready and fab_valid through the whole reset tree, and
-# the shift period (10 ns) is its bound there.
+# relation. Each reset also forces its domain's idle outputs (mxu_row_ready,
+# fab_valid, ahb_hreadyout, ahb_hresp) through its synchronizer's clear. In
+# shift mode scan_mode bypasses the synchronizers, so the raw reset reaches
+# them through the whole reset tree, and the shift period (10 ns) is its bound
+# there.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Asynchronous reset inputs: no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

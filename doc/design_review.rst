@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation,
 limits, errors and mode changes, and the budgets. Each row gives the failing case, its severity, the fix now in
 the plan and specification, and the test or run that covers it. Testbench runs are named by their plusargs
-(``test=NAME``).
+(``test=NAME``). Rows R5 to R7 came later, from resets asserted just before a clock edge in a gate-level
+simulation of the register bridge in which one cone of logic was 40 ps slower than the other.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +123,8 @@ the plan and specification, and the test or run that covers it. Testbench runs a
      - A fabric reset could clear the bridge's request and some address bits one edge before the others, while
        the core still saw the request, so the core wrote to a mixed address.
      - serious
-     - The bridge's address, data and direction flops have no reset, and they load only while the fabric side is
-       out of reset and sees the acknowledge low.
+     - The bridge's address, data and direction flops have no reset, and they load only with a launch, which
+       needs the acknowledge seen low since the fabric reset.
      - ``test=reset_ahb``: a fabric reset in each cycle of an AHB write
    * - R4
      - At 49.4 by 254.9 um (54.9%) the readout's vertical layers ran at 65 to 81% of their tracks, and global route
@@ -133,3 +134,27 @@ the plan and specification, and the test or run that covers it. Testbench runs a
      - The buffer macros sit in the north-east and south-east corners with their pins facing the middle, and the
        core is 58 um wide, about 46% utilized. The specification's 54% stays open for the readout.
      - run R1 (914 edges left at 58 um) and the routed readout
+   * - R5
+     - A core reset falling just before a ``fabric_clk`` edge while an AHB write waited for its acknowledge sent
+       the slave to ERROR while the bridge's request flop still saw ``finish`` low, so the request stayed high
+       and every later AHB access hung. ``core_ready`` fell asynchronously into several flops through separate
+       cones.
+     - serious
+     - ``core_ready`` is taken from the synchronized core reset through a two-flop ``acc_sync``, so every
+       ``fabric_clk`` flop sees one value of it at an edge. An OKAY sampled at one of the first four edges after
+       the assertion may stand.
+     - ``tests/bridge_reset``, case ``core``, with the request flop's input 40 ps late
+   * - R6
+     - A fabric reset falling just before the edge that launched a write closed the payload gate in time while
+       the request flop missed it, so the core performed the previous write again.
+     - serious
+     - ``launch`` has no reset term, so the payload gate and the request flop take one value of it at an edge.
+     - ``tests/bridge_reset``, case ``fabric``, with the request flop's input 40 ps late
+   * - R7
+     - ``ahb_hreadyout`` and ``ahb_hresp`` came from flops with a synchronous reset, so a fabric reset asserted
+       during a wait state left ``ahb_hreadyout`` low until the next ``fabric_clk`` edge.
+     - minor
+     - Both outputs are forced idle by the synchronized fabric reset itself, as ``mxu_row_ready`` and
+       ``fab_valid`` are by the core reset.
+     - ``test=reset_fabric``: a fabric reset between two edges during a write's wait states, and the check
+       20 ps after every fabric reset's assertion

@@ -53,15 +53,17 @@ bridge's handshake. The same minimum applies when both resets are asserted toget
    * - both
      - Both of the above.
 
-While ``fabric_rst_n`` holds the slave in reset (up to E2 of ``fabric_clk``), ``ahb_hreadyout`` is high,
-``ahb_hresp`` is OKAY and no transfer is accepted. The first address phase accepted is the one sampled at E3.
+While ``fabric_rst_n`` holds the slave in reset (from its assertion up to E2 of ``fabric_clk``),
+``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is accepted. Both outputs follow the assertion
+at once, not at the next edge. The first address phase accepted is the one sampled at E3.
 After ``core_rst_n`` alone, ``mxu_row_ready`` is high from E3 of ``core_clk``, so a row offered in the cycle
 that starts at E3 is taken. The AHB side learns that the core has left reset through a synchronizer, so an AHB
 access whose address phase is sampled in the first 6 ``fabric_clk`` cycles after ``core_rst_n`` rises either
 gets ERROR and has no effect, or is performed. These are the address phases sampled at the first to sixth
 ``fabric_clk`` rising edges after the pin rises. From the seventh edge on the access is performed. When
-``core_rst_n`` is asserted during an access, the answer is ERROR, except that an OKAY already completing at the
-first ``fabric_clk`` edge after the assertion may stand.
+``core_rst_n`` is asserted during an access, the answer is ERROR, except that an OKAY sampled at one of the
+first four ``fabric_clk`` rising edges after the assertion may stand. The slave learns of the assertion through
+the same synchronizer as of the release, at the third or fourth ``fabric_clk`` rising edge after it.
 
 In ``scan_mode`` the reset synchronizers are bypassed and the reset pins drive the flops' resets directly.
 
@@ -550,7 +552,8 @@ Where requests meet
    * - An AHB access while the core is in reset
      - ERROR, no effect.
    * - ``core_rst_n`` asserted during an AHB access
-     - ERROR. Any effect of the access is cleared by the reset.
+     - ERROR, or an OKAY sampled at one of the first four ``fabric_clk`` edges after the assertion. Any effect of
+       the access is cleared by the reset.
    * - ``fabric_rst_n`` asserted during an AHB access
      - The access is performed once, with its own address and data, or not at all.
    * - A row offered while ``core_rst_n`` is asserted

@@ -130,12 +130,18 @@ Clocks, resets and modes
 Two modes are timed. ``func`` uses the periods above. ``shift`` runs both clock ports at 10 ns with ``scan_en``
 and ``scan_mode`` high. The register bridge is the only data crossing. It is a four-phase handshake whose address,
 data and direction are held stable while the request is high, and whose read data is held while the acknowledge
-is high. Only the request and acknowledge cross, each through ``acc_sync``. We bound the crossing paths with a
+is high. Three single signals cross, each through ``acc_sync``: the request, the acknowledge, and the
+synchronized core reset, which the fabric side uses as ``core_ready``. Every flop of the receiving domain
+therefore sees one value of each at an edge. We bound the crossing paths with a
 maximum delay of one ``core_clk`` period rather than cutting them, so that the held data always settles before the
 synchronized request can be seen.
 
 Resets are asserted asynchronously and released through ``acc_reset_sync``. Every other flop has a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one. In ``scan_mode`` the synchronizers are bypassed.
+reset, because no ASAP7 scan flop has an asynchronous one. In ``scan_mode`` the synchronizers are bypassed. The
+assertion reaches the flops of a domain at slightly different times, so nothing that leaves a domain during its
+reset may depend on which flops have seen it first. The bridge's request and payload gate therefore take one
+``launch`` term without the reset, and the outputs that must be idle in reset (``mxu_row_ready``, ``fab_valid``,
+``ahb_hreadyout`` and ``ahb_hresp``) are forced by the reset itself.
 
 Payload registers are clock-gated through ``acc_clock_gate``, an ICG cell whose test enable is ``scan_en``.
 Valid bits, row states, counters and every flop that a reset must clear stay on the free-running clock, so a

@@ -41,6 +41,8 @@ module acc_ahb_slave (
   } slave_state_t;
 
   slave_state_t state;
+  logic ready;
+  logic error_response;
   logic address_phase;
   logic mapped;
   logic legal;
@@ -80,25 +82,25 @@ module acc_ahb_slave (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+      ready <= 1'b1;
+      error_response <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          ahb_hresp <= 1'b0;
+          error_response <= 1'b0;
           if (accept) begin
             state <= START;
-            ahb_hreadyout <= 1'b0;
+            ready <= 1'b0;
           end else if (address_phase) begin
             state <= ERROR;
-            ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b1;
+            ready <= 1'b0;
+            error_response <= 1'b1;
           end
         end
         START: begin
           if (!core_ready) begin
             state <= ERROR;
-            ahb_hresp <= 1'b1;
+            error_response <= 1'b1;
           end else if (launch) begin
             state <= WAIT;
           end
@@ -106,19 +108,23 @@ module acc_ahb_slave (
         WAIT: begin
           if (!core_ready || (acknowledged && response_error)) begin
             state <= ERROR;
-            ahb_hresp <= 1'b1;
+            error_response <= 1'b1;
           end else if (acknowledged) begin
             state <= IDLE;
-            ahb_hreadyout <= 1'b1;
+            ready <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
-          ahb_hreadyout <= 1'b1;
+          ready <= 1'b1;
         end
       endcase
     end
   end
+
+  // Idle from the assertion of the fabric reset on, not from the next edge
+  assign ahb_hreadyout = ready || !rst_n;
+  assign ahb_hresp = error_response && rst_n;
 
   // Last read data, cleared by the reset through its gate
   acc_clock_gate u_rdata_gate (

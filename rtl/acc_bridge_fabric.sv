@@ -3,13 +3,12 @@
 // the request, which stays high until the slave has seen the acknowledge. A new
 // access is launched only when the request and the synchronized acknowledge are
 // both low. After a fabric reset the core may still see a request from before
-// it, so the payload flops have no reset and are loaded only once this side is
-// out of reset and has seen the acknowledge low.
+// it, so the payload flops have no reset and are loaded only once this side has
+// seen the acknowledge low.
 module acc_bridge_fabric (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
-  input  logic scan_mode,
 
   // Core reset after its synchronizer, asynchronous here
   input  logic core_rst_n,
@@ -43,13 +42,13 @@ module acc_bridge_fabric (
     .q(acknowledge_sync)
   );
 
-  // A core reset must turn an access waiting for its acknowledge into ERROR at
-  // the next edge, so this copy of it falls at once and rises two edges late.
-  acc_reset_sync u_core_ready_sync (
+  // Both edges of the core reset are taken through two flops. The slave's state
+  // and the request flop must see one value of core_ready at an edge, or an
+  // access cut by a core reset can leave the request high for good.
+  acc_sync u_core_ready_sync (
     .clk(clk),
-    .rst_n(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_n_sync(core_ready)
+    .d(core_rst_n),
+    .q(core_ready)
   );
 
   // Set once the acknowledge has been low since the reset
@@ -61,9 +60,11 @@ module acc_bridge_fabric (
     end
   end
 
-  // The reset term keeps the payload still in the first cycle of a reset
+  // No reset term here: the payload gate and the request flop must see one
+  // value of launch at an edge, or a fabric reset can send the previous payload
+  // again. A payload loaded at the reset's first edge is never requested.
   assign link_idle = acknowledge_seen_low && !request && !acknowledge_sync;
-  assign launch = start && link_idle && core_ready && rst_n;
+  assign launch = start && link_idle && core_ready;
   assign acknowledged = acknowledge_sync;
 
   always_ff @(posedge clk) begin

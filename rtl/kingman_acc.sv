@@ -273,7 +273,6 @@ module kingman_acc
     .clk(fabric_clk),
     .rst_n(fabric_reset_n),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .core_rst_n(core_reset_n),
     .core_ready(core_ready),
     .start(start),

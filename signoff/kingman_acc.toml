@@ -98,10 +98,10 @@ modes = ["func"]
 reason = "fabric_rst_n is asserted asynchronously and released through acc_reset_sync"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset_sync.second_stage_reg"]
 modes = ["func"]
-reason = "the synchronized core reset also resets the fabric side's copy of it (u_bridge_fabric.u_core_ready_sync), which is released on fabric_clk after two edges"
+reason = "the synchronized core reset is taken into fabric_clk as core_ready by a two-flop acc_sync (u_bridge_fabric.u_core_ready_sync), so the slave and the bridge see one value of it at each edge"
 
 # Shift mode keeps the functional port budgets; scan ports and clocks as the SDC gives them
 

@@ -142,6 +142,12 @@ module acc_ahb_master (
     end
   end
 
+  // The response is forced as soon as the reset is asserted, not at the next edge
+  always @(negedge rst_n) begin
+    #0.02;
+    check(hreadyout && !hresp, $sformatf("hreadyout %0d hresp %0d 20 ps after fabric_rst_n fell", hreadyout, hresp));
+  end
+
   always @(posedge clk) begin : engine
     logic ready_now;
     logic readyout_now;
@@ -169,9 +175,9 @@ module acc_ahb_master (
       foreign_left = 0;
       error_first = 0;
       waits = 0;
+      check(readyout_now && !resp_now, $sformatf("hreadyout %0d hresp %0d while fabric_rst_n is asserted",
+                                                 readyout_now, resp_now));
       if (reset_edges >= 2) begin
-        check(readyout_now && !resp_now, $sformatf("hreadyout %0d hresp %0d while fabric_rst_n is asserted",
-                                                   readyout_now, resp_now));
         check(rdata_now == 0, $sformatf("hrdata 0x%08h after the fabric reset", rdata_now));
         expected_rdata = 0;
       end
@@ -180,7 +186,7 @@ module acc_ahb_master (
         release_edge = edge_count;
         reset_edges = 0;
       end
-      if (edge_count < release_edge + 2 && !reset_bypass)
+      if (edge_count <= release_edge + 2 && !reset_bypass)
         check(readyout_now && !resp_now, $sformatf("hreadyout %0d hresp %0d at E%0d of fabric_clk", readyout_now,
                                                    resp_now, edge_count - release_edge + 1));
 

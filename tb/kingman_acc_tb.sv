@@ -355,8 +355,10 @@ module kingman_acc_tb;
     foreach (core_assert_edges[i]) begin
       longint asserted = core_assert_edges[i];
       longint released = (i < core_release_edges.size()) ? core_release_edges[i] : 64'h7FFF_FFFF_FFFF_FFFF;
+      // The slave sees the core reset through a two-flop synchronizer, so an OKAY sampled at one of the
+      // first four edges after the assertion may stand
       if (result.address_edge < asserted && result.end_edge >= asserted)
-        rule = (result.end_edge == asserted) ? RULE_STALE : RULE_ERROR;
+        rule = (result.end_edge <= asserted + 3) ? RULE_STALE : RULE_ERROR;
       else if (result.address_edge >= asserted && result.address_edge < released)
         rule = RULE_ERROR;
       else if (result.address_edge >= released && result.address_edge <= released + 5)

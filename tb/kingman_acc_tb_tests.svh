@@ -1426,6 +1426,32 @@
       peek(REG_CONTROL);
       for (int t = 0; t < 4; t++) peek(tile_reg(t, TILE_STATE));
     end
+
+    step("fabric_rst_n asserted between two edges while a write to SPARE0 waits, held for 16 core cycles");
+    begin
+      access_t access;
+      ahb_result_t result;
+      longint release_edge;
+      align_clocks();
+      access_begin(access, 1, REG_SPARE0, $urandom);
+      while (!(ahb.data_valid && ahb.waits >= 2)) @(posedge fabric_clk);
+      mid_fabric_cycle();
+      check(!ahb_hreadyout, "bench: the write to SPARE0 was not in its wait states when fabric_rst_n fell");
+      fabric_rst_n = 0;
+      #(16 * core_period);
+      clear_of_edges();
+      fabric_rst_n = 1;
+      release_edge = ahb.edge_count + 1;
+      ahb.collect(access.id, result);
+      access_end(access, result);
+      access_begin(access, 0, REG_SPARE1, 0);
+      ahb.collect(access.id, result);
+      access_end(access, result);
+      check(result.address_edge == release_edge + 2 && result.response == RESP_OKAY,
+            "the access at E3 after the fabric reset in a write's wait states was not performed");
+      peek(REG_SPARE0);
+    end
+
     for (int t = 0; t < 4; t++) wait_tile_done(t, 60000);
     traffic_stop = 1;
     check_errors_clear_all();
