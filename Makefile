@@ -10,7 +10,7 @@ B := build
 PARTITIONS := acc_bank acc_readout
 TOP := kingman_acc
 LEVELS := $(PARTITIONS) $(TOP)
-STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair 9_detail 10_cts 11_groute 12_route 12_eco 13_final
+STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair 9_detail 10_cts 11_groute 12_route 12_eco 12_hold 13_final
 CORNERS := SS TT FF
 PERIOD_PS := 1250
 
@@ -42,6 +42,7 @@ $(foreach s,$(STAGES),$(eval EXTRA_kingman_acc_$(s) := $(TOP_VIEWS)))
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_7_place += $(B)/$(l)/sync_stages.txt))
 EXTRA_kingman_acc_10_cts += flow/spine.tcl flow/gate_split.tcl $(foreach p,$(PARTITIONS),$(B)/$(p)/port_clock_SS.txt)
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_12_eco += flow/extract.tcl))
+$(foreach l,$(LEVELS),$(eval EXTRA_$(l)_12_hold += flow/12_eco.tcl flow/extract.tcl))
 $(foreach p,$(PARTITIONS),$(eval EXTRA_$(p)_11_groute += flow/clock_balance.tcl flow/port_registers.tcl))
 $(foreach p,$(PARTITIONS),$(eval EXTRA_$(p)_12_eco += flow/clock_eco.tcl flow/port_registers.tcl))
 
@@ -87,7 +88,7 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/stamps/$(2)
 endef
 $(foreach l,$(LEVELS),\
   $(eval $(call stage_rule,$(l),1_floorplan,$(B)/$(l)/synth.v))\
-  $(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14,\
+  $(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14 15,\
     $(eval $(call stage_rule,$(l),$(word $(i),$(STAGES)),$(B)/$(l)/$(word $(shell expr $(i) - 1),$(STAGES)).odb))))
 
 # By-products that other levels read

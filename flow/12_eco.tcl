@@ -1,19 +1,25 @@
 # Stage 12 ECO: hold and setup repair on the routed database, from its own
 # extracted parasitics, with only the new and resized cells placed and routed
-# again
+# again. Stage 12_hold sources it again on this stage's result for hold and
+# slew alone.
 source [file join [file dirname [info script]] open.tcl]
+if {![info exists eco_input]} {
+  set eco_input 12_route
+  set eco_output 12_eco
+  set eco_hold_only 0
+}
 
 # Extracted wires for both corners (the kit has one rule set), from a session
 # of its own, since extraction changes the wires in memory
-set spef $build_dir/12_eco_extracted.spef
+set spef $build_dir/${eco_output}_extracted.spef
 file delete $spef
-exec env EXTRACT_DB=$build_dir/12_route.odb EXTRACT_SPEF=$spef \
+exec env EXTRACT_DB=$build_dir/$eco_input.odb EXTRACT_SPEF=$spef \
   $::env(OPENROAD) -no_init -exit -threads $::env(THREADS) $flow_dir/extract.tcl >@ stdout 2>@ stderr
 if {![file exists $spef]} {
-  error "12_eco: extraction wrote no $spef"
+  error "$eco_output: extraction wrote no $spef"
 }
 
-read_db $build_dir/12_route.odb
+read_db $build_dir/$eco_input.odb
 read_timing_corners {SS FF}
 set_parasitics_model
 set_dont_use $dont_use_cells
@@ -55,7 +61,7 @@ global_route -start_incremental
 # Port registers' clock arrivals, from the extracted tree. Global route's
 # estimate put some trees 80 ps away from where routing left them (run F9),
 # so the tree is balanced here, on its own wires, and those wires are kept.
-if {[info exists clock_eco_tolerance]} {
+if {[info exists clock_eco_tolerance] && !$eco_hold_only} {
   source $flow_dir/clock_eco.tcl
   read_constraints
 }
@@ -68,20 +74,26 @@ if {[info exists clock_eco_tolerance]} {
 # Long wires are buffered here too: nets of 90 um along the bank's macro
 # row were resized for the first route's layers and read 595 ps of slew once
 # routed again (run F9).
-if {[info exists max_wire_length]} {
+# On the last route no margin is kept, since only new cells' nets are routed
+# after it.
+if {$eco_hold_only} {
+  repair_design
+} elseif {[info exists max_wire_length]} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 } else {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 # Setup first, with SLVT allowed and the loop stages held to their targets
-add_group_margins
-unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
-# Buffer removal is left out: on the top's routed database it crashed the
-# resizer (signal 11 in stitchTrees, run F3)
-repair_timing -setup -max_passes $repair_passes -skip_buffer_removal
-set_dont_use $dont_use_cells
+if {!$eco_hold_only} {
+  add_group_margins
+  unset_dont_use {*_ASAP7_75t_SL}
+  set_dont_use [lsearch -all -inline -not -exact $dont_use_cells {*_ASAP7_75t_SL}]
+  # Buffer removal is left out: on the top's routed database it crashed the
+  # resizer (signal 11 in stitchTrees, run F3)
+  repair_timing -setup -max_passes $repair_passes -skip_buffer_removal
+  set_dont_use $dont_use_cells
+}
 
 # Hold next, against the plain setup slack. With the loop-stage targets in
 # place and setup violations allowed, hold cells on the drain registers'
@@ -91,7 +103,8 @@ add_group_margins 0
 # A level that is routed again keeps more in hand (reroute_hold_margin in
 # its settings), since its second route takes hold from what the repair left
 set eco_hold_margin $hold_margin
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
+set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all && !$eco_hold_only}]
+if {$reroute_all} {
   set eco_hold_margin [expr {$hold_margin + $reroute_hold_margin}]
 }
 unset_dont_use $hold_delay_cells
@@ -134,7 +147,7 @@ puts "ECO cells removed: $removed"
 if {![llength $changed] && !$removed} {
   puts "ECO: no cell changed; the routed database is kept"
   file delete $spef
-  file copy -force $build_dir/12_route.odb $build_dir/12_eco.odb
+  file copy -force $build_dir/$eco_input.odb $build_dir/$eco_output.odb
   exit
 }
 detailed_placement -max_displacement {80 80}
@@ -226,14 +239,14 @@ set report_dir $build_dir/reports
 # every signal wire dropped. A level whose settings ask for it
 # (eco_reroute_all) is routed at once with every wire off the clock tree
 # dropped.
-if {[info exists eco_reroute_all] && $eco_reroute_all} {
+if {$reroute_all} {
   set rerouted 0
   foreach net [$block getNets] {
     incr rerouted [destroy_wire $net 1]
   }
   puts "ECO: every signal wire off the clock tree is routed again from its guide ($rerouted nets)"
 }
-if {[catch {detailed_route -output_drc $report_dir/12_eco_drc.rpt -droute_end_iter [expr {$route_iterations - 1}] -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter [expr {$route_iterations - 1}] -verbose 1} message]} {
   if {![string match *DRT-1231* $message]} {
     error $message
   }
@@ -243,7 +256,7 @@ if {[catch {detailed_route -output_drc $report_dir/12_eco_drc.rpt -droute_end_it
     incr rerouted [destroy_wire $net]
   }
   puts "ECO nets rerouted: $rerouted"
-  detailed_route -output_drc $report_dir/12_eco_drc.rpt -droute_end_iter [expr {$route_iterations - 1}] -verbose 1
+  detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -droute_end_iter [expr {$route_iterations - 1}] -verbose 1
 }
 
 filler_placement $filler_cells
@@ -251,4 +264,4 @@ global_connect
 check_placement -verbose
 file delete $spef
 
-save_stage 12_eco
+save_stage $eco_output

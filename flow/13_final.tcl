@@ -1,7 +1,7 @@
 # Stage 13: the routed database and its views: DEF for the GDS, netlist,
 # extracted parasitics, and timing at SS and FF from them
 source [file join [file dirname [info script]] open.tcl]
-read_db $build_dir/12_eco.odb
+read_db $build_dir/12_hold.odb
 
 # Database and DEF before extraction, which drops the router's patches
 save_stage 13_final
