@@ -288,7 +288,9 @@ back where routing made it too much. An ungated port register more than 40 ps af
 new buffer beside the nearest clock gate, on that gate's own clock net, and a buffer of a gated tree whose loads
 are all that late is driven from its parent's input net, unless that net comes straight from a gate. Gates and
 leaves more than 25 ps before the mean then get buffers in front. The clock nets keep their wires when the rest
-of the partition is routed again, so that these arrivals stand. At the top, the builder's macro tree reached the partitions' clock pins only
+of the partition is routed again, so that these arrivals stand. Hold is repaired at global route, in the ECO stage on the extracted first
+route, and once more on the ECO stage's own route (stage ``12_hold``), where only the new cells' nets are routed,
+because the bank's final database read 87 ps less hold at FF than the ECO stage's repair had left (run F12). At the top, the builder's macro tree reached the partitions' clock pins only
 after about 470 ps at SS, so the partitions are fed by a spine instead. It runs from the ``core_clk`` port up
 the ingress column, with one buffer level with each bank's clock pin, and along the control strip to the
 readout's pin. Each branch is padded with buffers until the partitions' port registers are clocked within
