@@ -18,18 +18,18 @@ acc_readout,bench_accum_per_cycle,64
 acc_readout,bench_cycles,5830
 acc_readout,bench_workload_accum_per_cycle,57.96
 acc_readout,bench_workload_bound_accum_per_cycle,56.723
-acc_readout,cell_area_um2,4500.3
+acc_readout,cell_area_um2,4533
 acc_readout,core_area_um2,15924
 acc_readout,die_area_um2,16647
 acc_readout,excepted_endpoints,0
 acc_readout,exceptions,4
-acc_readout,hold_slack_ns,0.004547
+acc_readout,hold_slack_ns,0.010342
 acc_readout,period_ns,1.25
-acc_readout,power_mw,13.256
-acc_readout,setup_slack_ns,0.010418
+acc_readout,power_mw,13.402
+acc_readout,setup_slack_ns,0.005505
 acc_readout,synth_cells,26337
 acc_readout,timed_endpoints,18032
-acc_readout,wire_length_um,4.3742e+05
+acc_readout,wire_length_um,4.3639e+05
 kingman_acc,cell_area_um2,3396.91
 kingman_acc,core_area_um2,93579.4
 kingman_acc,die_area_um2,96244.6
