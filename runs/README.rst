@@ -330,6 +330,36 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - not read
      - not read
+   * - F13
+     - ``acc_readout``
+     - rebuilt from synthesis on an empty build folder, through the ECO stage and the new hold stage, final database and its whole ``signoff run`` (SIGNOFF PASS)
+     - +5.5 routed
+     - 0
+     - +10.3 routed
+     - 114 (after the stage's repairs)
+     - 0 after 14 passes, 0 after the ECO's 12 and the hold stage's 5
+     - 4,533
+     - 48.5%
+   * - F13
+     - ``acc_bank``
+     - rebuilt from synthesis through detailed route, stopped at its 32-pass limit
+     - +18.2 estimated
+     - 0
+     - +3.2 estimated
+     - 0
+     - 10 after 32 passes
+     - not read
+     - not read
+   * - F13
+     - ``kingman_acc`` (trial)
+     - RTL of commit cda42f5 on the readout's F13 first route and the bank's F13 global route stage (placement-estimate views), through the ECO and hold stages; not signed off
+     - -20.2 routed
+     - -189.0
+     - +5.7 routed
+     - 0
+     - 0 after its route, the ECO's route and the hold stage's
+     - not read
+     - not read
    * - F12
      - ``kingman_acc`` (trial)
      - on the bank's F9 and the readout's F11 views in a worktree of 09cbfc5: floorplan to the final database with its ECO stage; not signed off
