@@ -11,6 +11,10 @@ PARTITIONS := acc_bank acc_readout
 TOP := kingman_acc
 LEVELS := $(PARTITIONS) $(TOP)
 STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan 7_place 8_repair 9_detail 10_cts 11_groute 12_route 12_eco 12_hold 13_final
+# The top trims delay cells that its first route no longer needs for hold
+# before its ECO stage (flow/12_trim.tcl)
+STAGES_kingman_acc := $(filter-out 12_eco 12_hold 13_final,$(STAGES)) 12_trim 12_eco 12_hold 13_final
+stages_of = $(or $(STAGES_$(1)),$(STAGES))
 CORNERS := SS TT FF
 PERIOD_PS := 1250
 
@@ -38,10 +42,11 @@ level_inputs = $(FLOW_COMMON) flow/settings/$(1).tcl $(wildcard constraints/$(1)
 EXTRA_acc_readout_1_floorplan := $(B)/acc_bank/outline.tcl
 EXTRA_acc_readout_3_pins := $(B)/acc_bank/pins.txt
 TOP_VIEWS := $(foreach p,$(PARTITIONS),$(B)/$(p)/$(p).lef $(foreach c,$(CORNERS),$(B)/$(p)/$(p)_$(c).lib))
-$(foreach s,$(STAGES),$(eval EXTRA_kingman_acc_$(s) := $(TOP_VIEWS)))
+$(foreach s,$(STAGES_kingman_acc),$(eval EXTRA_kingman_acc_$(s) := $(TOP_VIEWS)))
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_7_place += $(B)/$(l)/sync_stages.txt))
 EXTRA_kingman_acc_10_cts += flow/spine.tcl flow/gate_split.tcl $(foreach p,$(PARTITIONS),$(B)/$(p)/port_clock_SS.txt)
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_12_eco += flow/extract.tcl))
+EXTRA_kingman_acc_12_trim += flow/extract.tcl flow/trim_hold.tcl
 $(foreach l,$(LEVELS),$(eval EXTRA_$(l)_12_hold += flow/12_eco.tcl flow/extract.tcl))
 $(foreach p,$(PARTITIONS),$(eval EXTRA_$(p)_11_groute += flow/clock_balance.tcl flow/port_registers.tcl))
 $(foreach p,$(PARTITIONS),$(eval EXTRA_$(p)_12_eco += flow/clock_eco.tcl flow/port_registers.tcl))
@@ -88,8 +93,8 @@ $(B)/$(1)/$(2).odb: $(B)/$(1)/stamps/$(2)
 endef
 $(foreach l,$(LEVELS),\
   $(eval $(call stage_rule,$(l),1_floorplan,$(B)/$(l)/synth.v))\
-  $(foreach i,2 3 4 5 6 7 8 9 10 11 12 13 14 15,\
-    $(eval $(call stage_rule,$(l),$(word $(i),$(STAGES)),$(B)/$(l)/$(word $(shell expr $(i) - 1),$(STAGES)).odb))))
+  $(foreach i,$(wordlist 2,$(words $(call stages_of,$(l))),$(shell seq 1 $(words $(call stages_of,$(l))))),\
+    $(eval $(call stage_rule,$(l),$(word $(i),$(call stages_of,$(l))),$(B)/$(l)/$(word $(shell expr $(i) - 1),$(call stages_of,$(l))).odb))))
 
 # By-products that other levels read
 $(B)/acc_bank/outline.tcl: $(B)/acc_bank/1_floorplan.odb

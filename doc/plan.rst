@@ -290,7 +290,14 @@ are all that late is driven from its parent's input net, unless that net comes s
 leaves more than 25 ps before the mean then get buffers in front. The clock nets keep their wires when the rest
 of the partition is routed again, so that these arrivals stand. Hold is repaired at global route, in the ECO stage on the extracted first
 route, and once more on the ECO stage's own route (stage ``12_hold``), where only the new cells' nets are routed,
-because the bank's final database read 87 ps less hold at FF than the ECO stage's repair had left (run F12). At the top, the builder's macro tree reached the partitions' clock pins only
+because the bank's final database read 87 ps less hold at FF than the ECO stage's repair had left (run F12). The top
+repairs hold from its global route, whose estimate of its tree leaves more delay cells than the routed tree needs:
+on the first route of the top's trial in run F13 each failing ``mxu_row_data`` input passed three HB4 cells and
+still kept 45 to 70 ps of hold at FF. Before its ECO stage, stage ``12_trim`` therefore takes off, on the
+extracted first route, delay cells on paths that miss setup, longest first, as long as the endpoint keeps the
+ECO stage's hold margin and 3 ps more after losing the cell's early delay (``flow/trim_hold.tcl``); on that
+trial's first route it took 393 cells off 462 failing paths, and setup at SS went from -46.7 to -15.2 ps by the
+stage's own estimate. At the top, the builder's macro tree reached the partitions' clock pins only
 after about 470 ps at SS, so the partitions are fed by a spine instead. It runs from the ``core_clk`` port up
 the ingress column, with one buffer level with each bank's clock pin, and along the control strip to the
 readout's pin. Each branch is padded with buffers until the partitions' port registers are clocked within

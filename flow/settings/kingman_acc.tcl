@@ -122,6 +122,14 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set eco_reroute_all 1
 # and keeps 5 ps more hold in hand for it
 set reroute_hold_margin 5
+# The ECO stage starts from stage 12_trim, which takes delay cells that the
+# first route no longer needs for hold off paths that miss setup. The hold
+# stage names its own input before it reads these settings.
+if {![info exists eco_input]} {
+  set eco_input 12_trim
+  set eco_output 12_eco
+  set eco_hold_only 0
+}
 # The router gives up after this many passes, and what is left stays in its
 # report for sign-off to count
 set route_iterations 32
