@@ -156,3 +156,13 @@ enable in a sensitivity list, so Verilator flags every gate enable that also fee
 ``upd_valid`` and ``drn_valid`` in the base. With an ``always_latch`` model of the clock gate the SYNCASYNCNET
 warning does not appear, and the three UNUSEDSIGNAL warnings are the only difference. The top's file list gives
 the same differences.
+
+Top relink of run F14
+---------------------
+
+``top_relink/relink.tcl`` reads the top's routed DEF again with the partitions' LEF views as they stand in
+``build/`` and writes ``13_relinked.odb``. Run F14 laid the top out up to its first route on views of the bank's
+first route, and sign-off compares the bank abstract held in the top's database with the final LEF. It was run
+once, on run F14's top at commit c9c0a1a, and the top's ``signoff run`` of that run reads it with
+``-D stage=13_relinked`` (``runs/f14_fourteenth_pass.rst``). It is not part of the build or of CI: a rebuild with
+make lays the top out on the final views from its floorplan and does not need it.

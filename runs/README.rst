@@ -330,6 +330,26 @@ area without fill and taps, and utilization is that area plus the macros inside 
      - not run
      - not read
      - not read
+   * - F14
+     - ``acc_bank``
+     - ECO and hold stages on the F13 first route, final database, views and whole ``signoff run`` (SIGNOFF OPEN on slew)
+     - +8.7 routed
+     - 0
+     - +9.6 routed
+     - 0 (F13)
+     - 0 after the ECO's 10 passes and the hold stage's 5
+     - 5,494.5
+     - 52.0%
+   * - F14
+     - ``kingman_acc``
+     - RTL of commit cda42f5 from synthesis, first route on the bank's first-route views, trim, ECO, hold and final stages on the partitions' final views, whole ``signoff run``
+     - -8.3 routed
+     - -16.2
+     - +8.7 routed
+     - 0
+     - 0 after 5 passes, 0 after the ECO's 5 and the hold stage's 4
+     - not read
+     - not read
    * - F13
      - ``acc_readout``
      - rebuilt from synthesis on an empty build folder, through the ECO stage and the new hold stage, final database and its whole ``signoff run`` (SIGNOFF PASS)

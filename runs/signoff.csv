@@ -31,15 +31,20 @@ acc_readout,setup_slack_ns,0.005505
 acc_readout,synth_cells,26337
 acc_readout,timed_endpoints,18032
 acc_readout,wire_length_um,436390
-kingman_acc,cell_area_um2,3396.91
-kingman_acc,core_area_um2,93579.4
-kingman_acc,die_area_um2,96244.6
-kingman_acc,excepted_endpoints,3632
+kingman_acc,bench_accum_per_cycle,64
+kingman_acc,bench_cycles,5830
+kingman_acc,bench_workload_accum_per_cycle,57.96
+kingman_acc,bench_workload_bound_accum_per_cycle,56.723
+kingman_acc,cell_area_um2,3513.97
+kingman_acc,core_area_um2,94834.4
+kingman_acc,die_area_um2,97518.3
+kingman_acc,excepted_endpoints,3616
 kingman_acc,exceptions,10
-kingman_acc,hold_slack_ns,0.007052
+kingman_acc,hold_slack_ns,0.00868
 kingman_acc,max_delays_ns,11.25
 kingman_acc,period_ns,1.25
-kingman_acc,setup_slack_ns,-0.023715
-kingman_acc,synth_cells,16135
-kingman_acc,timed_endpoints,25794
-kingman_acc,wire_length_um,204420
+kingman_acc,power_mw,292.951
+kingman_acc,setup_slack_ns,-0.008333
+kingman_acc,synth_cells,16126
+kingman_acc,timed_endpoints,25796
+kingman_acc,wire_length_um,207200
