@@ -163,6 +163,12 @@ Top relink of run F14
 ``top_relink/relink.tcl`` reads the top's routed DEF again with the partitions' LEF views as they stand in
 ``build/`` and writes ``13_relinked.odb``. Run F14 laid the top out up to its first route on views of the bank's
 first route, and sign-off compares the bank abstract held in the top's database with the final LEF. It was run
-once, on run F14's top at commit c9c0a1a, and the top's ``signoff run`` of that run reads it with
-``-D stage=13_relinked`` (``runs/f14_fourteenth_pass.rst``). It is not part of the build or of CI: a rebuild with
+once, on run F14's top on a checkout of commit c9c0a1a, and ``reroute.tcl`` below starts from its result
+(``runs/f14_fourteenth_pass.rst``). It is not part of the build or of CI: a rebuild with
 make lays the top out on the final views from its floorplan and does not need it.
+
+``top_relink/reroute.tcl`` takes the wires off the nets named in ``NETS`` of ``13_relinked.odb``, gives every
+net route guides again by global route and runs detailed route with the other wires kept, writing
+``13_rerouted.odb`` and ``13_rerouted.def``. In run F14 it routed ``net1728`` again, which sign-off's routing
+check had found 3 nm beside ``u_bank2``'s final obstruction, and the top's ``signoff run`` reads the result with
+``-D stage=13_rerouted`` and the GDS merged from that DEF.

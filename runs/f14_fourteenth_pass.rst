@@ -227,4 +227,4 @@ stages to the first route used the bank's first-route views, and its database wa
 routed again outside the flow (``eco/top_relink``). Not run: flat timing, the project's port clock skew script,
 scan shift and ``make signoff`` from a clean checkout; the bank's slew was not repaired. The readout was not run
 again; its sign-off is that of run F13. The test command (``.ci/run``) passed in a clean worktree at commit
-09edc62 in 8.5 minutes (509 s).
+09edc62 in 8.5 minutes (509 s), and at commit 8fe5505 in 471 s.

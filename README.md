@@ -13,7 +13,7 @@ The specification is [doc/interface.rst](doc/interface.rst), the plan with floor
 ## Status
 
 The latest layout run is the fourteenth pass (run F14, [runs/f14_fourteenth_pass.rst](runs/f14_fourteenth_pass.rst)),
-with the flow of commit 09edc62; its figures are recorded at commits 2bef81a to the commit that adds that record.
+with the flow of commit 09edc62; its figures are recorded at commits 2bef81a and 8fe5505. The top's database of that run was read back from its DEF and one net routed again by `eco/top_relink/relink.tcl` and `reroute.tcl`, run on a checkout of commit c9c0a1a (the scripts as committed in 8fe5505); they are outside the build and CI, and a rebuild with make does not need them.
 The readout is signed off: its whole `signoff run` of run F13, on a rebuild from synthesis, gives SIGNOFF PASS
 (28 checks passed, six not applicable; setup +5.5 ps at SS, hold +10.3 ps at FF,
 [runs/f13_thirteenth_pass.rst](runs/f13_thirteenth_pass.rst)). The bank went through its ECO stage, the new hold
@@ -60,7 +60,7 @@ full size, frozen, with one change after freeze for the reset faults of the AHB 
 (commit cda42f5); the testbench and the mutant bars at every level; the final design's RTL and testbench
 patches in `eco/`, and its placement inside the frozen bank outline and pins; every stage of the flow from
 netlist to GDS; DRC, LVS and IR drop of every level (runs F13 and F14); the bank's and the top's slack at every
-corner but the three setup endpoints below, and the clocks of every level (run F14); the top's electrical check,
+corner but the three setup endpoints below, and the clocks of every level (runs F13 and F14); the top's electrical check,
 crossings, macros and power (run F14); scan shift through every chain on the routed netlists of run F8.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): the bank's slew, 10 pins over 0.32 ns
@@ -147,7 +147,7 @@ run F8 the top took 6 minutes for its tree, 21 for global route, 71 for detailed
 `-j 8`, most of it DRC (198 deck windows) after LVS (38 minutes). In run F9 detailed route took 113 minutes for
 the bank at 8 threads and 109 for the readout at 7, their ECO stages (each routing the whole partition again)
 about two and three hours, and `signoff run` without the function checks 12 minutes on the bank and 19 on the
-readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. In run F11 the readout's ECO stage took 3 hours 40 minutes at 5 threads (detailed route 3 hours 32 minutes in 17 passes), its `signoff run` without the function checks 21 minutes at `-j 5` and its whole `signoff run` 26 minutes at `-j 6`, and the bank's rebuild took 14 minutes from floorplan through the tree stage and 60 minutes for the global route stage at 8 threads. In run F12 the bank's global route stage took 17 minutes at 8 threads and its detailed route 2 hours 59 minutes at 9 (13 passes), and the top's trial took 8 minutes from floorplan through the tree stage and 21 minutes for global route at 4 threads, then 87 minutes for detailed route and 110 minutes for its ECO stage at 5. In run F13 the readout took 67 minutes for detailed route, 77 for its ECO stage and 30 for its hold stage at 6 threads, its whole `signoff run` 12 minutes at `-j 6`, and the bank's first detailed route 3 hours 59 minutes at 6 threads (stopped at its 32-pass limit). In run F14 the bank's ECO stage took about 90 minutes at 8 threads (its route 85), its hold stage 34 minutes, its final stage, views and routed timing 4 minutes, and its whole `signoff run` 12 minutes at `-j 6`; the top took 4 minutes from synthesis through the tree stage, 6.5 for global route, 31 for detailed route, under a minute for its trim stage, 40 for its ECO stage and 23 for its hold stage at 6 threads, and its whole `signoff run` 28 minutes at `-j 12`. The test command (`.ci/run`) passed in a clean worktree at commit 09edc62 in 8.5 minutes (509 s), beside the bank's hold stage.
+readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. In run F11 the readout's ECO stage took 3 hours 40 minutes at 5 threads (detailed route 3 hours 32 minutes in 17 passes), its `signoff run` without the function checks 21 minutes at `-j 5` and its whole `signoff run` 26 minutes at `-j 6`, and the bank's rebuild took 14 minutes from floorplan through the tree stage and 60 minutes for the global route stage at 8 threads. In run F12 the bank's global route stage took 17 minutes at 8 threads and its detailed route 2 hours 59 minutes at 9 (13 passes), and the top's trial took 8 minutes from floorplan through the tree stage and 21 minutes for global route at 4 threads, then 87 minutes for detailed route and 110 minutes for its ECO stage at 5. In run F13 the readout took 67 minutes for detailed route, 77 for its ECO stage and 30 for its hold stage at 6 threads, its whole `signoff run` 12 minutes at `-j 6`, and the bank's first detailed route 3 hours 59 minutes at 6 threads (stopped at its 32-pass limit). In run F14 the bank's ECO stage took about 90 minutes at 8 threads (its route 85), its hold stage 34 minutes, its final stage, views and routed timing 4 minutes, and its whole `signoff run` 12 minutes at `-j 6`; the top took 4 minutes from synthesis through the tree stage, 6.5 for global route, 31 for detailed route, under a minute for its trim stage, 40 for its ECO stage and 23 for its hold stage at 6 threads, and its whole `signoff run` 28 minutes at `-j 12`. The test command (`.ci/run`) passed in a clean worktree at commit 09edc62 in 8.5 minutes (509 s), beside the bank's hold stage, and at commit 8fe5505 in 471 s.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
