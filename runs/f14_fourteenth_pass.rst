@@ -175,7 +175,7 @@ stage=13_relinked``, ``-j 12``, 28 minutes, from a worktree of commit c9c0a1a wi
 and GDS) gave SIGNOFF FAIL: 26 checks passed, failed: routing, open: slack and levels. The routing check found one
 spacing violation on M4 (end of line and metal spacing) between ``u_bank2`` and ``net1728`` at (15.657, 150.348)
 um: the wire runs 3 nm west of the bank's edge, beside the strip that the final LEF blocks, which the scan above
-looked at only for overlap. Everything else that the issue's change needs passed:
+looked at only for overlap. The checks that bear on the change of commit cda42f5 (crossings, bench, coverage, mutants) and the rest read:
 
 .. code-block:: text
 
