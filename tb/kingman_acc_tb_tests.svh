@@ -467,6 +467,58 @@
     check(model.tile_absmax_reg[0] == 32'h7F7FFFFF, "formats: a tie at 2^128 should round up and saturate ABSMAX");
     check(model.tile_absmax_reg[1] == 0, "formats: a largest lane below 2^-126 should flush ABSMAX to zero");
     check_errors_clear_all();
+
+    step("blocks whose lanes cancel to 0 and -1 unit, renormalized by W - 1 places, then a pass of finer lanes");
+    minus_unit_blocks();
+  endtask
+
+  // A negative lane far below the block's unit is truncated to -1 unit. When the lane that set the exponent
+  // is then cancelled, every lane of the block is 0 or -1, and the block must be shifted left by W - 1 places
+  // with its exponent lowered by W - 1. Kept at the old exponent, the block has the same value, so the drain
+  // alone cannot show the difference; a later pass of lanes finer than the old unit does, because they are
+  // then cut to that unit.
+  task automatic minus_unit_blocks();
+    logic [ROW_DATA_BITS-1:0] data [3][3];
+    int lead [3] = '{0, 1, 100};
+    arm_tile(2, 32, 3, FORMAT_BF16, 0, 26'($urandom));
+    for (int r = 0; r < 3; r++)
+      for (int p = 0; p < 3; p++) data[r][p] = '0;
+    // row 32, bank 0: +1 and -2^-40 in lane 1, then -1; the last pass has three lanes between 2^-26 and 2^-19
+    data[0][0][31:0] = fp32(0, lead[0], 0);
+    data[0][0][63:32] = fp32(1, -40, 0);
+    data[0][1][31:0] = fp32(1, lead[0], 0);
+    data[0][2][95:64] = fp32(0, -20, 23'h555555);
+    data[0][2][127:96] = fp32(1, -24, 23'h2AAAAA);
+    data[0][2][159:128] = fp32(0, -26, 23'h7FFFFF);
+    // row 33, every bank: +2 in lane 0 and 15 tiny negative lanes, then -2, so every lane ends at -1
+    // unit; the last pass is random between 2^-28 and 2^-21
+    for (int k = 0; k < BANKS; k++) begin
+      data[1][0][512*k +: 32] = fp32(0, lead[1], 0);
+      data[1][1][512*k +: 32] = fp32(1, lead[1], 0);
+      for (int i = 1; i < LANES; i++) data[1][0][512*k + 32*i +: 32] = fp32(1, -30 - i, 23'($urandom));
+    end
+    data[1][2] = random_row(-28, -21, 0);
+    // row 34, bank 3: the same at 2^100, with -2^60 in lane 5 and a last pass near 2^80
+    data[2][0][1536 +: 32] = fp32(0, lead[2], 0);
+    data[2][0][1536 + 5*32 +: 32] = fp32(1, 60, 23'h7FFFFF);
+    data[2][1][1536 +: 32] = fp32(1, lead[2], 0);
+    data[2][2][1536 + 7*32 +: 32] = fp32(0, 80, 23'h3C3C3C);
+    data[2][2][1536 + 9*32 +: 32] = fp32(1, 75, 23'h0F0F0F);
+
+    // the stimulus must reach the case: after two passes the reference keeps the block at lead - 27 with
+    // -2^27 in each negative lane
+    for (int r = 0; r < 3; r++) begin
+      row_value_t value = row_update(row_update('0, 1, data[r][0]), 0, data[r][1]);
+      int bank = (r == 2) ? 3 : 0;
+      int lane = (r == 2) ? 5 : 1;
+      check(value[bank].exponent == lead[r] - (W - 1) && sign_extend(value[bank].mant[lane]) == -(longint'(1) << (W - 1)),
+            $sformatf("formats: row %0d should be renormalized by %0d places after its second pass", 32 + r, W - 1));
+    end
+
+    for (int p = 0; p < 3; p++)
+      for (int r = 0; r < 3; r++) feed(32 + r, p == 0, p == 2, data[r][p]);
+    wait_tile_done(2);
+    check_errors_clear_all();
   endtask
 
   // Replay of the generated vectors

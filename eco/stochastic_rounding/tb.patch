@@ -18,9 +18,9 @@
  
  The common steps live in a class because Verilator copies a module's tasks into every caller, which made the
  C++ of the bench too large to compile in reasonable time.
-@@ -62,6 +66,38 @@
- it may get ERROR with no effect, and from the 7th it must be performed. An access cut by a fabric reset may
- leave its register with the old or the new value only.
+@@ -64,6 +68,38 @@
+ cycles after the release it may get ERROR with no effect, and from the 7th it must be performed. An access cut
+ by a fabric reset may leave its register with the old or the new value only.
  
 +Stochastic rounding
 +-------------------
@@ -57,13 +57,11 @@
  Runs
  ----
  
-@@ -93,7 +129,8 @@
-        and 127, blocks led by -0.5, -1.0 and -2.0, cancellation to a zero block followed by 2^-64, an absolute
-        maximum that saturates and one that is flushed to zero. TILE_ABSMAX is also checked for a lane of
-        2^128 - 2^103, the tie that rounds up out of range and saturates, and for largest lanes of 2^-127 and
--       2^-126 - 2^-149, which are flushed.
-+       2^-126 - 2^-149, which are flushed. In the final design the run opens with the stochastic rounding
-+       steps described above.
+@@ -101,6 +137,7 @@
+        alone does not show, since the value is the same. A third pass of lanes 20 to 29 binades below the old
+        exponent shows it, because at the old exponent their low bits would be cut at its unit. The run fails
+        if the reference model does not renormalize these blocks by W - 1 places after their second pass.
++       In the final design the run opens with the stochastic rounding steps described above.
     * - ``vectors``
       - Replays ``tests/cases/numerics.memh``. Lines and TILE_ABSMAX are compared with the file and with the
         bench's model, and the two models are compared with each other lane by lane.
@@ -377,7 +375,7 @@
 +endclass
 --- a/tb/kingman_acc_tb.sv
 +++ b/tb/kingman_acc_tb.sv
-@@ -399,6 +399,7 @@
+@@ -401,6 +401,7 @@
      access.cancel = access.cancel && trans[1];
      if (access.cancel) model.cancel_begin(access.tile);
      if (access.clear && access.expected == EXPECT_OKAY) model.clear_begin(wdata[3:0]);
@@ -385,7 +383,7 @@
      access.id = ahb.submit(write, address, wdata, size, trans, not_before);
      if (trace_ahb)
        $display("[%0.3f ns] ahb submit %0d %s 0x%03h at edge %0d (queue %0d, address phase %0d, data phase %0d, release E1 %0d)",
-@@ -544,6 +545,7 @@
+@@ -546,6 +547,7 @@
    endtask
  
  `include "kingman_acc_tb_tests.svh"
@@ -393,7 +391,7 @@
  
    // Run
    initial begin
-@@ -628,6 +630,9 @@
+@@ -630,6 +632,9 @@
               lines_taken, model.tiles_done, model.tiles_cancelled);
      $display("summary: AHB transfers %0d (%0d ERROR), longest wait %0d cycles, reads checked %0d, writes %0d",
               ahb.transfers, ahb.errors_seen, ahb.longest_wait, model.reads_checked, model.writes_checked);
@@ -604,7 +602,7 @@
      env.sink_mode = SINK_RANDOM;
      env.sink_percent = 75;
      for (int format = 0; format < 3; format++) begin
-@@ -525,7 +529,8 @@
+@@ -577,7 +581,8 @@
            vector_hook = 0;
            return;
          end
