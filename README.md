@@ -34,7 +34,7 @@ the top is signed off. Figures marked F12 or earlier come from those runs' recor
 | Workload throughput with drains | bound 56.7 for the tile mix | 57.96 | `test=workload`, run F4 |
 | Testbench runs | all pass | 16 of 16 items pass (12 tests) on the top's RTL of commit cda42f5; the bank's gate-level runs 24 of 24 (F14), the readout's 24 of 24 (F13); the final design's bench passes with the same 12 runs (F13) | `signoff run`, bench and gatesim, runs F13 and F14 |
 | Coverage | 90% of lines and branches | bank 100% / 100% (200 lines, 54 branches, F14), readout 100% / 100% (F13), top 99.7% / 99.7% (958 of 961 lines, 339 of 340 branches; the AHB slave's step from START to ERROR on a core reset is not reached since commit cda42f5, F14) | `signoff run`, coverage, runs F13 and F14 |
-| Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20 (F14); readout 30 of 30, 17 of 20 (F13); top 28 of 30, 20 of 20 (F14) | `signoff run`, mutants, runs F13 and F14; survivors in tb/README.rst and signoff/pending |
+| Mutants | 85% of all, 70% of control | bank 29 of 30, 20 of 20 (F14); readout 30 of 30, 17 of 20 (F13); top 28 of 30, 20 of 20 (F14) | `signoff run`, mutants, runs F13 and F14, the same at both levels with the bench of commit 4643cac; survivors in tb/README.rst and signoff/pending |
 | Placed WNS at SS, ideal clocks | no worse than -62 ps | bank +150.6, readout +86.9 (F1), top +12.6 ps (F3) | runs F1, F3 |
 | Global-route overflow | none | bank 0 (F13), readout 0 (F13), top 0 (F14) | runs F13 and F14 |
 | Detailed route | no violation | bank 0 after its ECO and hold stages (F14; its first route stopped at 10, F13); readout 0 after its ECO and hold stages (F13); top 0 after its ECO and hold stages (F14), then one M4 spacing violation against the bank's final abstract, which `eco/top_relink/reroute.tcl` routed again; sign-off's routing check passes on the result | runs F13 and F14 |
@@ -147,7 +147,7 @@ run F8 the top took 6 minutes for its tree, 21 for global route, 71 for detailed
 `-j 8`, most of it DRC (198 deck windows) after LVS (38 minutes). In run F9 detailed route took 113 minutes for
 the bank at 8 threads and 109 for the readout at 7, their ECO stages (each routing the whole partition again)
 about two and three hours, and `signoff run` without the function checks 12 minutes on the bank and 19 on the
-readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. In run F11 the readout's ECO stage took 3 hours 40 minutes at 5 threads (detailed route 3 hours 32 minutes in 17 passes), its `signoff run` without the function checks 21 minutes at `-j 5` and its whole `signoff run` 26 minutes at `-j 6`, and the bank's rebuild took 14 minutes from floorplan through the tree stage and 60 minutes for the global route stage at 8 threads. In run F12 the bank's global route stage took 17 minutes at 8 threads and its detailed route 2 hours 59 minutes at 9 (13 passes), and the top's trial took 8 minutes from floorplan through the tree stage and 21 minutes for global route at 4 threads, then 87 minutes for detailed route and 110 minutes for its ECO stage at 5. In run F13 the readout took 67 minutes for detailed route, 77 for its ECO stage and 30 for its hold stage at 6 threads, its whole `signoff run` 12 minutes at `-j 6`, and the bank's first detailed route 3 hours 59 minutes at 6 threads (stopped at its 32-pass limit). In run F14 the bank's ECO stage took about 90 minutes at 8 threads (its route 85), its hold stage 34 minutes, its final stage, views and routed timing 4 minutes, and its whole `signoff run` 12 minutes at `-j 6`; the top took 4 minutes from synthesis through the tree stage, 6.5 for global route, 31 for detailed route, under a minute for its trim stage, 40 for its ECO stage and 23 for its hold stage at 6 threads, and its whole `signoff run` 28 minutes at `-j 12`. The test command (`.ci/run`) passed in a clean worktree at commit 09edc62 in 8.5 minutes (509 s), beside the bank's hold stage, and at commit 8fe5505 in 471 s.
+readout at `-j 8`. In run F10 the readout's ECO stage took about 3 hours 10 minutes at 5 threads, its detailed route of everything off the clock tree 3 hours 2 minutes of it, and its `signoff run` without the function checks 23 minutes at `-j 5`; the top's trial took 116 minutes for detailed route at 4 threads. In run F11 the readout's ECO stage took 3 hours 40 minutes at 5 threads (detailed route 3 hours 32 minutes in 17 passes), its `signoff run` without the function checks 21 minutes at `-j 5` and its whole `signoff run` 26 minutes at `-j 6`, and the bank's rebuild took 14 minutes from floorplan through the tree stage and 60 minutes for the global route stage at 8 threads. In run F12 the bank's global route stage took 17 minutes at 8 threads and its detailed route 2 hours 59 minutes at 9 (13 passes), and the top's trial took 8 minutes from floorplan through the tree stage and 21 minutes for global route at 4 threads, then 87 minutes for detailed route and 110 minutes for its ECO stage at 5. In run F13 the readout took 67 minutes for detailed route, 77 for its ECO stage and 30 for its hold stage at 6 threads, its whole `signoff run` 12 minutes at `-j 6`, and the bank's first detailed route 3 hours 59 minutes at 6 threads (stopped at its 32-pass limit). In run F14 the bank's ECO stage took about 90 minutes at 8 threads (its route 85), its hold stage 34 minutes, its final stage, views and routed timing 4 minutes, and its whole `signoff run` 12 minutes at `-j 6`; the top took 4 minutes from synthesis through the tree stage, 6.5 for global route, 31 for detailed route, under a minute for its trim stage, 40 for its ECO stage and 23 for its hold stage at 6 threads, and its whole `signoff run` 28 minutes at `-j 12`. The test command (`.ci/run`) passed in a clean worktree at commit 09edc62 in 8.5 minutes (509 s), beside the bank's hold stage, at commit 8fe5505 in 471 s, and at commit 4643cac in 606 s.
 
 `build/` holds every result and is not committed. A stage reruns when the content of its inputs changes, not
 their dates. Runs use a fixed thread count (`THREADS`, default 8) so they repeat exactly.
